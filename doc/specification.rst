@@ -1,0 +1,509 @@
+Crimper-BPP specification
+=========================
+
+Crimper-BPP is the burst preamble processor of the hub DSP. For one upstream burst it
+captures the 256-sample preamble of eight subcarriers, estimates the carrier-frequency
+offset (CFO), the sampling-clock offset (SCO) and the 2x2 polarization matrix of each
+subcarrier, and reports them to the equalizer before the burst ends. The hub carries two
+instances, each serving eight of its 16 upstream subcarriers. We harden the block flat in
+ASAP7 as ``crimper_bpp`` with a 1.0 GHz core clock.
+
+This document is the contract for the RTL, the reference model (``model/``) and the
+testbench. Port and register behaviour as seen from outside is tabulated in the interface
+notes (Crimper-BPP interface notes); this document holds the formats and the arithmetic.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - contents
+   * - core
+     - ``core_clk``
+     - 1.0 ns
+     - all logic except the fabric side of the two FIFOs
+   * - fabric
+     - ``fab_clk``
+     - 2.0 ns, asynchronous to the core clock
+     - fabric side of the FIFOs, fabric reset synchronizer
+
+Each domain has its own active-low reset (``core_rst_n``, ``fab_rst_n``). It is asserted
+asynchronously at a two-stage reset synchronizer and released through it. All other
+registers take a synchronous reset from the synchronizer output, because no ASAP7 scan
+flop has an asynchronous reset. In ``scan_mode`` each synchronizer is bypassed and the
+domain reset comes straight from its port, so that resets are controllable in test.
+
+There are two modes. In ``func`` both clocks run at their periods and ``scan_en`` and
+``scan_mode`` are 0. In ``shift`` both clocks run at 10 ns and both test inputs are 1.
+
+Burst flow
+----------
+
+#. Grant. The MAC sends a GRANT packet with a burst tag, a start time and the initial CFO
+   and SCO.
+#. Capture. The timebase counts ``chan_valid`` cycles from the end of the core reset. The
+   valid word whose timebase value equals the start time is sample 0, and it and the next
+   255 valid words are written to the eight sample memories at addresses 0 to 255.
+#. Passes. Pass 0 is the correlation pass and passes 1 to N are the Newton iterations
+   (N from CONFIG). A pass has R = ceil(8/LANES) rounds of 256 cycles.
+#. Solver. After each pass p >= 1 the Newton solver updates both offsets.
+#. Report. After the last update the report unit sends 13 beats to the equalizer, and a
+   status message goes to the fabric.
+
+The CONFIG in force at the start of capture (iteration count and frequency indices) is
+the one that the burst uses. A later CONFIG applies from the next capture.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. ``rhe(x)`` rounds the rational
+``x`` to the nearest integer, and a tie to the even integer. ``floor`` and ``>>`` (an
+arithmetic shift) round toward minus infinity, and ``trunc`` toward zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - sample component (X I, X Q, Y I, Y Q)
+     - 8
+     - integer
+   * - reference bit
+     - 1
+     - 0 means +1, 1 means -1
+   * - CFO, SCO
+     - 24
+     - 2 pi / 2^24 rad per sample; the SCO also per unit of frequency index
+   * - frequency index f_k
+     - 5
+     - integer, -15 to 15
+   * - NCO phase
+     - 24, unsigned
+     - 2 pi / 2^24 rad
+   * - sine, cosine
+     - 10
+     - 1/512
+   * - derotated component
+     - 9
+     - integer, as the sample
+   * - correlation sum S
+     - 18
+     - 512 times sample scale
+   * - stored matrix entry M12
+     - 12
+     - 1/8 of a sample unit (3 fractional bits)
+   * - predictor entry M
+     - 9
+     - integer, sample scale
+   * - predicted component
+     - 11
+     - integer
+   * - phase-error term e
+     - 20
+     - integer
+   * - curvature term c
+     - 20, unsigned
+     - integer
+   * - lane terms t_e, t_c
+     - 27 and 36
+     - integer
+   * - gradient accumulators G_f, G_s
+     - 40
+     - integer
+   * - Hessian accumulators H_ff, H_fs, H_ss
+     - 53
+     - integer
+
+Memories
+--------
+
+Nine ``fakeram7_256x32`` macros (one read-write port, one-cycle read) sit behind the
+wrapper ``bpp_sram``. The kit's read data is undefined after a cycle without chip enable,
+so every read is registered in the cycle after the read and used at no other time.
+
+* Sample memory k (k = 0 to 7) holds subcarrier k, sample n at word n. Subcarrier k is
+  ``chan_data[32k+31:32k]``, with X I in bits 7:0, X Q in 15:8, Y I in 23:16 and Y Q in
+  31:24.
+* The reference memory holds symbol n at word n. Bits [4k+3:4k] belong to subcarrier k:
+  bit 4k is the sign of X I, 4k+1 of X Q, 4k+2 of Y I and 4k+3 of Y Q. So
+  ``r_X = (1 - 2 b0) + j (1 - 2 b1)`` and ``r_Y = (1 - 2 b2) + j (1 - 2 b3)``, and every
+  reference symbol has power 2.
+
+Capture writes the sample memories and the passes read them, and the two never overlap.
+REFLOAD writes the reference memory only while no burst is between capture start and its
+last solver update (section Control and packets), so a pass never sees a half-loaded
+reference.
+
+Lane datapath
+-------------
+
+There are LANES lanes (3 or 4, a parameter of ``crimper_bpp``). In round r of a pass,
+lane j takes subcarrier ``k = r * LANES + j``. A lane with k >= 8 idles with its clock
+gated, and its terms are zero. All active lanes read the same address n in the same cycle,
+and reference word n goes to all of them.
+
+NCO
+~~~
+
+For subcarrier k the phase step is ``w_k = (CFO + f_k * SCO) mod 2^24``. The phase is
+zero at sample 127 of every round:
+
+``phase[n] = (w_k * (n - 127)) mod 2^24``, for n = 0 to 255,
+
+so it starts each round at ``-127 * w_k`` and advances by ``w_k`` each sample. Because the
+phase reference is the middle of the preamble, a change of the offsets between passes
+rotates the samples against the stored matrices by an amount centred on zero, and the
+reported matrices refer to sample 127.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The top 12 phase bits ``a = phase[23:12]`` address a quarter-wave table of 1024 unsigned
+9-bit entries with a half-step offset:
+
+``T[i] = rhe(511 * sin(2 pi (i + 0.5) / 4096))``, i = 0 to 1023.
+
+With quadrant ``q = a[11:10]`` and ``i = a[9:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin
+     - cos
+   * - 0
+     - T[i]
+     - T[1023 - i]
+   * - 1
+     - T[1023 - i]
+     - -T[i]
+   * - 2
+     - -T[i]
+     - -T[1023 - i]
+   * - 3
+     - -T[1023 - i]
+     - T[i]
+
+Both outputs are 10-bit signed. The table is a ROM in logic, generated by
+``model/sincos.py`` into ``rtl/bpp_sincos_rom.sv``.
+
+Derotator
+~~~~~~~~~
+
+Each polarization ``a + j b`` is multiplied by ``cos - j sin`` and scaled back:
+
+``y'_I = rhe((a * cos + b * sin) / 512)``, ``y'_Q = rhe((b * cos - a * sin) / 512)``.
+
+Since ``|a + j b| <= 181.02`` and ``cos^2 + sin^2 <= 511.5^2``, every derotated component
+lies within -182 to 182 and fits 9 bits, and ``|y'_p| <= 182``.
+
+Correlator and matrix store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For output polarization p and reference polarization q (each X or Y) the lane sums over
+the round
+
+``S_pq = sum_n y'_p[n] * conj(r_q[n])``, that is
+``Re = y'_I r_I + y'_Q r_Q`` and ``Im = y'_Q r_I - y'_I r_Q`` for each sample.
+
+``|S_pq| <= 256 * 182 * sqrt(2) = 65,890``, so each part fits 18 bits. At the end of the
+round each part becomes ``M12 = rhe(S / 64)``, the matrix entry at sample scale (the sum
+divided by 512, since 256 samples times the reference power of 2) with three fractional
+bits. It fits 12 bits (at most 1,030). The lane stores the eight values of each of its R
+subcarriers and replaces them at the end of that subcarrier's round in every pass.
+
+The predictor entry is ``M = rhe(M12 / 8)``, a 9-bit integer with ``|M| <= 130``.
+
+Terms
+~~~~~
+
+In passes 1 to N each sample gives a phase-error term and a curvature term, computed from
+the predictor of the previous pass for that subcarrier (``M_prev``; the matrices that pass
+p writes are used only from pass p + 1).
+
+* Prediction: ``y^_p = M_prev_pX * r_X[n] + M_prev_pY * r_Y[n]``, with
+  ``Re(M r) = M_I r_I - M_Q r_Q`` and ``Im(M r) = M_I r_Q + M_Q r_I``. Each part lies
+  within -516 to 516 (11 bits), and ``|y^_p| <= 2 * 130 * sqrt(2) < 368``.
+* ``e = sum_p (y^_I,p * y'_Q,p - y^_Q,p * y'_I,p)``, which is Im(conj(y^) y') summed over
+  both polarizations. ``|e| <= 2 * 368 * 182 = 133,952``. We keep 20 bits, since the
+  partial sums of the four products reach 375,648.
+* ``c = sum_p (y^_I,p^2 + y^_Q,p^2)``, unsigned, at most ``2 * 368^2 = 270,848``; 20 bits.
+* With the centred index ``m = 2n - 255`` (odd, -255 to 255), ``t_e = m * e`` and
+  ``t_c = m^2 * c``. ``|t_e| <= 34,157,760`` fits 27 bits and ``t_c <= 1.761e10`` fits
+  36 bits.
+
+The lane registers ``t_e`` and ``t_c`` at its output together with a valid bit. A lane
+that is idle, or in pass 0, gives no valid terms.
+
+Reduction and accumulators
+--------------------------
+
+For lane j with frequency index f_j (that of its subcarrier in the current round) the
+reduction forms five weighted terms: ``t_e``, ``f_j t_e``, ``t_c``, ``f_j t_c`` and
+``f_j^2 t_c``. A term without its valid bit counts as zero. An adder tree in two
+registered stages sums each of the five over the lanes, and each sum is added to its
+accumulator in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - accumulator
+     - sum of
+     - bound over 8 x 256 terms
+     - width
+   * - G_f
+     - t_e
+     - 8 * 32,768 * 133,952 = 3.51e10
+     - 40
+   * - G_s
+     - f t_e
+     - 15 * 3.51e10 = 5.27e11
+     - 40
+   * - H_ff
+     - t_c
+     - 8 * 5,592,320 * 270,848 = 1.21e13
+     - 53
+   * - H_fs
+     - f t_c
+     - 15 * 1.21e13 = 1.82e14
+     - 53
+   * - H_ss
+     - f^2 t_c
+     - 225 * 1.21e13 = 2.73e15
+     - 53
+
+Here 32,768 is the sum of |m| and 5,592,320 the sum of m^2 over one round. No accumulator
+can overflow, so none saturates. The accumulators are cleared at the start of every pass.
+Each loop holds one adder and the clear multiplexer, and nothing else, because the solver
+reads all five in the cycle after the last term.
+
+Newton solver
+-------------
+
+After the accumulators of pass p >= 1 are complete, the solver runs these steps on the
+five sums and the offsets (CFO, SCO) in force for that pass.
+
+#. Normalization. ``s`` is the smallest integer >= 0 for which each of the five sums,
+   shifted right by ``s``, lies within -2^23 to 2^23 - 1. The mantissas are
+   ``a = H_ff >> s``, ``b = H_fs >> s``, ``d = H_ss >> s``, ``g = G_f >> s`` and
+   ``h = G_s >> s``. The shared exponent cancels in the quotients below.
+#. Products. ``det = a d - b^2``, ``n_f = d g - b h`` and ``n_s = a h - b g``, exactly
+   (49 bits).
+#. If ``det <= 0`` both offsets stay as they are and the burst's singular flag is set.
+#. Quotients. ``q_f = clamp(trunc(n_f * 2^24 / det))`` and likewise ``q_s``, where clamp
+   limits to -2^23 to 2^23 - 1.
+#. Scaling. The quotient is ``G/H`` in radians per sample per unit of m; the phase at
+   sample n moves by half a step per unit of m, so the step in offset units is
+   ``2 * 2^24 / (2 pi)`` times the quotient. With ``K = rhe(2^25 / (2 pi)) = 5,340,354``,
+  ``step_f = (q_f * K + 2^23) >> 24`` and ``step_s = (q_s * K + 2^23) >> 24``.
+#. Update. ``CFO = clamp(CFO + step_f)`` and ``SCO = clamp(SCO + step_s)``, clamped to
+   the 24-bit range. A clamp sets the burst's saturated flag. The step is added because a
+   positive e means that the estimate is low.
+
+One update takes at most 64 cycles from the cycle after the last term to the new offsets.
+This is a design limit, not an estimate (section Cycle budget).
+
+Report
+------
+
+The report is 13 beats of 64 bits on ``rpt_data``, with ``rpt_last`` on beat 12. A beat
+moves when ``rpt_valid`` and ``rpt_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - 63:56
+     - burst tag
+   * - 0
+     - 55:52
+     - flags: bit 52 singular (some update had det <= 0), bit 53 saturated (some offset
+       was clamped), bits 55:54 zero
+   * - 0
+     - 51:48
+     - iteration count N
+   * - 0
+     - 47:24
+     - CFO after the last update
+   * - 0
+     - 23:0
+     - SCO after the last update
+   * - 1 to 12
+     - 63:0
+     - bits ``64(b-1)+63 : 64(b-1)`` of the packed matrix vector P
+
+P holds 64 values of 12 bits, value v in ``P[12v+11:12v]``, with
+``v = 8k + 2(2p + q) + i``: k the subcarrier, p the output polarization (X 0, Y 1), q the
+reference polarization (X 0, Y 1) and i 0 for the real and 1 for the imaginary part. The
+values are the M12 entries that the last pass measured, at sample scale with three
+fractional bits, referred to sample 127. They were measured with the offsets in force
+before the last update.
+
+Control and packets
+-------------------
+
+Fabric words cross into the core domain through an asynchronous FIFO of 16 words and are
+parsed there. A packet is a header word and its payload, with ``fab_in_last`` on its last
+word. Header bits 31:28 give the type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - code
+     - header bits 7:0
+     - payload
+   * - GRANT
+     - 1
+     - burst tag
+     - exactly 3 words: start time (32 bits), initial CFO (bits 23:0), initial SCO
+       (bits 23:0)
+   * - REFLOAD
+     - 2
+     - start address
+     - 1 to 256 words, written to addresses start, start + 1, ... modulo 256
+   * - CONFIG
+     - 3
+     - unused
+     - exactly 3 words: iteration count (32-bit unsigned, 1 to 7); frequency indices
+       f_0 to f_3 as signed bytes 0 to 3; f_4 to f_7 likewise
+
+Header bits not listed and payload bits 31:24 of the offsets are ignored. The reset values
+of CONFIG are N = 3 and f = -7, -5, -3, -1, 1, 3, 5, 7.
+
+Errors. A packet of another type, with a payload of the wrong length, or with a value out
+of range (an iteration count outside 1 to 7, a frequency index outside -15 to 15) is
+dropped whole and answered with one error message when its last word arrives. Reference
+words already written stay. The code of the first error that applies is sent: type, then
+length, then range.
+
+GRANT. When a GRANT is complete, the difference ``D = start - timebase`` (signed 32-bit)
+decides it. It is rejected as busy if a grant is already armed, else as late if
+``D <= 0``, else as early if ``D > 2^24``. Otherwise it arms the grant slot. When the
+timebase reaches the start time the slot empties. If the sample memories then hold a
+burst whose last solver update has not happened, the grant is rejected as an overrun and
+nothing is captured. Otherwise capture starts. The outcome of a start time that lies
+within 32 valid words of the timebase when the GRANT's last word is accepted at
+``fab_in`` is not specified.
+
+REFLOAD. The parser holds a REFLOAD at its header, taking no payload word, while a grant is
+armed or a burst is between its capture start and its last solver update. Packets behind
+it wait in the input FIFO, so no capture can start during a load, and ``fab_in_ready``
+falls once the FIFO is full. A REFLOAD therefore never changes the reference of a burst
+in progress.
+
+Passes of a captured burst start when its capture is complete and the previous report has
+been accepted whole. Capture of the next burst may go on meanwhile.
+
+Messages to the fabric
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - word
+     - bits
+     - content
+   * - STATUS
+     - 0
+     - 31:28
+     - 8
+   * -
+     - 0
+     - 27:24
+     - the burst's flags (bit 24 singular, bit 25 saturated)
+   * -
+     - 0
+     - 23:16
+     - messages dropped since the previous STATUS, saturating at 255
+   * -
+     - 0
+     - 7:0
+     - burst tag
+   * -
+     - 1
+     - 31:0
+     - timebase when the message was formed
+   * - ERROR
+     - 0
+     - 31:28
+     - 9
+   * -
+     - 0
+     - 27:24
+     - code: 1 busy, 2 late, 3 early, 4 overrun, 5 type, 6 length, 7 range
+   * -
+     - 0
+     - 11:8
+     - type field of the packet (1 for grant codes 1 to 4)
+   * -
+     - 0
+     - 7:0
+     - header bits 7:0 (the tag for a GRANT)
+
+Unlisted bits are zero. A STATUS message is formed once the last report beat of its burst
+has been accepted. A message enters the output FIFO whole or not at all. One that finds
+too little room, or comes while the fabric domain is in reset or the FIFOs are being
+flushed, is dropped without stalling anything and counted in the next STATUS message.
+
+Reset of one domain
+-------------------
+
+* Either reset empties both FIFOs. The flush is a four-phase handshake between the
+  domains that holds the pointers of both sides at zero until each side has seen the
+  reset, so that a reset pulse shorter than a fabric cycle is never missed. A side clears
+  its pointers only after the other side has stopped using them (section FIFO flush).
+* ``fab_in_ready`` falls at the first fabric edge after ``fab_rst_n`` is asserted, and
+  within three fabric cycles after ``core_rst_n`` is asserted, and stays low until the
+  flush is done.
+* A fabric reset restarts the sender too, so the first word after it is a header. After a
+  core reset alone, if the fabric side had taken part of a packet, it drops the input words
+  up to and including the next ``fab_in_last``, so the parser always starts on a header.
+  Every flush aborts the parser's open packet.
+* The fabric side starts a message only when all its words are in the FIFO and no flush
+  is under way. It then finishes the message from its own buffer, so ``fab_out_last`` is
+  never lost to a core reset.
+* A core reset alone clears the timebase, the grant slot, capture, the passes, the
+  report and CONFIG. The memories keep their contents. ``rpt_valid`` is low and the input
+  bus is ignored during the reset. Every clock gate is open while its domain is in reset,
+  so that the synchronous reset reaches every register.
+* A fabric reset alone leaves a burst in progress alone, and its report still goes to the
+  equalizer. Its STATUS message is dropped while the fabric domain is in reset and
+  counted.
+
+FIFO flush
+~~~~~~~~~~
+
+(Mechanism to be written with the RTL of ``bpp_cdc_fifo``.)
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles at four lanes, N = 3
+   * - 4 passes x 2 rounds x 256
+     - 2,048
+   * - pipeline depth from memory address to accumulator, at most 20 a pass
+     - 80
+   * - 3 solver updates, at most 64 each
+     - 192
+   * - report, 13 beats and its start
+     - 20
+   * - total, against ceil(8/LANES) x 1,024 + 350 = 2,398
+     - 2,340
+
+At three lanes the same items give 3,364 against 3,422. The testbench measures from the
+capture of the last preamble sample to the acceptance of the last report beat with
+``rpt_ready`` held high.
