@@ -199,8 +199,9 @@ Each polarization ``a + j b`` is multiplied by ``cos - j sin`` and scaled back:
 
 ``y'_I = rhe((a * cos + b * sin) / 512)``, ``y'_Q = rhe((b * cos - a * sin) / 512)``.
 
-Since ``|a + j b| <= 181.02`` and ``cos^2 + sin^2 <= 511.5^2``, every derotated component
-lies within -182 to 182 and fits 9 bits, and ``|y'_p| <= 182``.
+Since ``|a + j b| <= 181.02`` and every table pair has ``cos^2 + sin^2 < 512^2``, each
+derotated part fits 9 bits and ``|y'_p| <= 182``. An exhaustive run of the model over the
+full-scale corners and all 4,096 table addresses gives at most 181 in magnitude.
 
 Correlator and matrix store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,6 +220,12 @@ subcarriers and replaces them at the end of that subcarrier's round in every pas
 
 The predictor entry is ``M = rhe(M12 / 8)``, a 9-bit integer with ``|M| <= 130``.
 
+The correlation treats the two reference polarizations as uncorrelated. With independent
+random QPSK symbols on X and Y, each entry picks up leakage of about
+``|M| |sum_n r_X conj(r_Y)| / 512`` from the other polarization (up to 6 sample units at
+an entry size of 56 in the model). Reference patterns whose polarizations are orthogonal
+over the 256 symbols, such as ``r_Y[n] = (-1)^n r_X[n]``, remove it.
+
 Terms
 ~~~~~
 
@@ -227,15 +234,15 @@ the predictor of the previous pass for that subcarrier (``M_prev``; the matrices
 p writes are used only from pass p + 1).
 
 * Prediction: ``y^_p = M_prev_pX * r_X[n] + M_prev_pY * r_Y[n]``, with
-  ``Re(M r) = M_I r_I - M_Q r_Q`` and ``Im(M r) = M_I r_Q + M_Q r_I``. Each part lies
-  within -516 to 516 (11 bits), and ``|y^_p| <= 2 * 130 * sqrt(2) < 368``.
+  ``Re(M r) = M_I r_I - M_Q r_Q`` and ``Im(M r) = M_I r_Q + M_Q r_I``.
+  ``|y^_p| <= 2 * 130 * sqrt(2) < 368``; we keep 11 bits for each part.
 * ``e = sum_p (y^_I,p * y'_Q,p - y^_Q,p * y'_I,p)``, which is Im(conj(y^) y') summed over
   both polarizations. ``|e| <= 2 * 368 * 182 = 133,952``. We keep 20 bits, since the
   partial sums of the four products reach 375,648.
 * ``c = sum_p (y^_I,p^2 + y^_Q,p^2)``, unsigned, at most ``2 * 368^2 = 270,848``; 20 bits.
 * With the centred index ``m = 2n - 255`` (odd, -255 to 255), ``t_e = m * e`` and
-  ``t_c = m^2 * c``. ``|t_e| <= 34,157,760`` fits 27 bits and ``t_c <= 1.761e10`` fits
-  36 bits.
+  ``t_c = m^2 * c``. ``|t_e| <= 34,157,760`` fits 27 bits, and
+  ``0 <= t_c <= 17,611,891,200`` fits 36 bits as a signed value.
 
 The lane registers ``t_e`` and ``t_c`` at its output together with a valid bit. A lane
 that is idle, or in pass 0, gives no valid terms.
@@ -245,7 +252,8 @@ Reduction and accumulators
 
 For lane j with frequency index f_j (that of its subcarrier in the current round) the
 reduction forms five weighted terms: ``t_e``, ``f_j t_e``, ``t_c``, ``f_j t_c`` and
-``f_j^2 t_c``. A term without its valid bit counts as zero. An adder tree in two
+``f_j^2 t_c``, of 30, 39 and 43 bits for the three weighted ones (bounds 5.1e8, 2.6e11
+and 4.0e12). A term without its valid bit counts as zero. An adder tree in two
 registered stages sums each of the five over the lanes, and each sum is added to its
 accumulator in one cycle:
 
@@ -294,7 +302,10 @@ five sums and the offsets (CFO, SCO) in force for that pass.
    ``h = G_s >> s``. The shared exponent cancels in the quotients below.
 #. Products. ``det = a d - b^2``, ``n_f = d g - b h`` and ``n_s = a h - b g``, exactly
    (49 bits).
-#. If ``det <= 0`` both offsets stay as they are and the burst's singular flag is set.
+#. Flooring the mantissas can leave an error of up to ``a + d + 2|b|`` in det, so a det
+   that does not exceed that is taken as zero. If ``det <= a + d + 2|b|`` both offsets
+   stay as they are and the burst's singular flag is set. Eight equal frequency indices
+   give an exactly singular system and always take this branch.
 #. Quotients. ``q_f = clamp(trunc(n_f * 2^24 / det))`` and likewise ``q_s``, where clamp
    limits to -2^23 to 2^23 - 1.
 #. Scaling. The quotient is ``G/H`` in radians per sample per unit of m; the phase at
@@ -307,6 +318,12 @@ five sums and the offsets (CFO, SCO) in force for that pass.
 
 One update takes at most 64 cycles from the cycle after the last term to the new offsets.
 This is a design limit, not an estimate (section Cycle budget).
+
+The shared exponent is set by the largest sum, usually H_ss, so one unit of ``g`` moves the
+CFO by ``K d / det``. With the reset frequency indices that is 20 to 25 LSB, and about 95
+LSB with indices of +-15. The error left after the last update is of that order. 95 LSB
+is 3.6e-5 rad per sample, or 4.6 mrad of phase across half the preamble, well below the
+resolution of an 8-bit sample (about 8 mrad at full scale).
 
 Report
 ------

@@ -1,0 +1,201 @@
+Crimper-BPP design review
+=========================
+
+The plan was reviewed before design work by reading it against the requirements, in two
+rounds. Each row gives the failing case that the review showed, its severity, the fix now
+in the specification (or the reason for none), and the test or run that covers it. Bench
+runs are named by their plusarg (``test=...``); model tests are in ``tests/test_model.py``.
+
+First round: ordinary operation
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A CFO estimate 1,000 LSB low gives a positive e and G_f > 0, and subtracting the
+       step doubles the error.
+     - serious
+     - The step is added to the offsets.
+     - model test of shrinking CFO and SCO errors; bench ``test=workload`` with nonzero
+       offsets
+   * - O2
+     - The quotient G/H is about 3.7e-4 rad per sample for 1,000 LSB, so an integer
+       divide gives 0 and the offsets never move.
+     - serious
+     - The quotient keeps 24 fractional bits and is scaled by 2^25 / (2 pi) into offset
+       units.
+     - same model test, in offset LSBs
+   * - O3
+     - With n from 0 to 255 as the weight, the phase that M_k absorbed cancels the next
+       step, and 56% of the error is left after three iterations.
+     - serious
+     - Weights are m = 2n - 255 and m^2.
+     - model test that one iteration removes a pure CFO error
+   * - O4
+     - M_k kept as the raw round sum is 512 times the sample, and H_ff overflows 52 bits.
+     - serious
+     - M_k is the sum divided by 512 and rounded; widths derived in the specification
+       (section Reduction and accumulators).
+     - model test at full scale with width assertions; bench ``test=full_scale``
+   * - O5
+     - At three lanes the idle lane's last term is added 256 more times.
+     - serious
+     - Terms carry a valid bit; invalid terms are zeroed before the tree.
+     - model test at three and four lanes; three-lane RTL run in CI
+
+First round: limits, errors and mode changes
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A registered ready repeats or loses a beat.
+     - serious
+     - ``rpt_ready`` and ``fab_out_ready`` drive their output registers' load enable.
+     - bench ``test=backpressure``
+   * - L2
+     - A core reset cuts a REFLOAD; later payload is parsed as a header and lands at a
+       random address. A status message cut on ``fab_out`` loses its last word.
+     - serious
+     - ``fab_in_ready`` falls at the reset; after a cut packet the fabric side drops
+       through the next ``fab_in_last``; messages enter whole and a started message is
+       finished.
+     - bench ``test=core_reset`` and ``test=fab_reset``
+   * - L3
+     - A core reset shorter than a fabric cycle is missed on the fabric side, and stale
+       words are parsed and sent.
+     - serious
+     - Four-phase flush handshake holding both sides' pointers at zero.
+     - bench ``test=short_reset``
+   * - L4
+     - A long report stall lets a third grant overwrite a captured burst.
+     - serious
+     - A start time is an overrun while the memories hold an unfinished burst.
+     - bench ``test=report_stall``
+   * - L5
+     - A REFLOAD in progress when passes start mixes old and new references.
+     - serious
+     - Superseded by the REFLOAD hold rule (second round, case 2).
+     - bench ``test=refload``
+   * - L6
+     - After a core reset a GRANT 2^30 counts ahead blocks the slot for a second.
+     - serious
+     - More than 2^24 ahead is rejected as early; STATUS carries the timebase.
+     - bench ``test=errors``
+   * - L7
+     - A frequency index of -16 exceeds the derived widths.
+     - minor
+     - -16 is out of range and the CONFIG is rejected.
+     - bench ``test=errors``
+   * - L8
+     - An iteration count of 0 gives no report and a hang.
+     - minor
+     - 0 is out of range and the CONFIG is rejected.
+     - bench ``test=errors``
+   * - L9
+     - A unit behind a closed clock gate misses the synchronous reset.
+     - minor
+     - Every clock gate is open while its domain is in reset.
+     - four-state reset simulation; bench reset while idle
+
+First round: budgets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A Gray pointer bounded at 1.0 ns without latency can arrive out of order after
+       80 ps of skew.
+     - serious
+     - The crossings are bounded at 0.8 ns.
+     - sign-off ``sdc`` and ``constrained`` checks; the written reasons in the SDC
+   * - B2
+     - The cells limit read as the size check's ceiling.
+     - none
+     - Not a fault: the limit is 106,000 cells and synthesis may reach 1.5 times that.
+     - sign-off ``size``
+   * - B3
+     - The reduction's weighting can exceed its 3,000-cell estimate and tip LANES.
+     - minor
+     - The first synthesis counts cells by unit and sets LANES.
+     - cell-count table in the run records
+   * - B4
+     - Two radix-2 quotients and full-width products do not fit 64 cycles and 4,000
+       cells.
+     - minor
+     - The solver works on 24-bit mantissas with a shared exponent.
+     - bench figure ``report_cycles``; solver cycle count in the run records
+   * - B5
+     - The memories draw up to 37.7 mW with sign-off's addition, not 13.5.
+     - minor
+     - The grid is designed for the total that sign-off uses.
+     - sign-off ``power`` and ``ir``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The NCO phase starts at sample 0, so an offset update rotates the next pass's
+       samples about 1.9 rad away from the stored matrices; pass 2 steps the wrong way,
+       and the reported matrices do not belong to the reported offsets.
+     - serious
+     - The phase is zero at sample 127 of every round; the reported matrices refer to
+       sample 127.
+     - model test of a 0.0123 rad per sample CFO error with three iterations
+   * - R2
+     - A REFLOAD that opens just after capture delays the passes past the cycle bound,
+       loses the next burst as an overrun, or changes the reference between passes.
+     - serious
+     - A REFLOAD is held at its header while a grant is armed or a burst is between
+       capture start and its last solver update.
+     - bench ``test=refload``
+   * - R3
+     - A fabric reset clears the record of a cut packet, so payload is parsed as a header.
+     - serious
+     - A fabric reset restarts the sender, so no words are dropped after it; the drop
+       rule applies after a core reset alone; every flush aborts the parser's packet.
+     - bench ``test=fab_reset`` and ``test=core_reset``
+   * - R4
+     - A core reset lets the fabric side see a zeroed write pointer against an old read
+       pointer and send a stale message, or start a message whose second word never
+       comes.
+     - serious
+     - Pointers are cleared only after the other side has stopped using them; a message
+       starts only when it is whole in the FIFO and is sent from the fabric side's own
+       buffer.
+     - bench ``test=core_reset`` and ``test=short_reset``
+   * - R5
+     - Whether a message waits or is lost when the output FIFO is full is not said.
+     - minor
+     - It is dropped without stalling and counted in the next STATUS.
+     - bench ``test=fifo_full``
