@@ -500,7 +500,66 @@ Reset of one domain
 FIFO flush
 ~~~~~~~~~~
 
-(Mechanism to be written with the RTL of ``bpp_cdc_fifo``.)
+The core side leads the flush and the fabric side follows. Four registers carry it
+between the domains, each through a two-stage synchronizer, and the fabric side also
+synchronizes the output of the core reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - domain
+     - meaning
+   * - ``u_flush.req_q``
+     - core
+     - request: both sides stop and clear their pointers
+   * - ``u_flush.hold_q``
+     - core
+     - the core side is not running (1 in reset)
+   * - ``u_flush.ack_q``
+     - fabric
+     - the fabric side has stopped and its pointers are zero
+   * - ``u_flush.need_q``
+     - fabric
+     - the fabric side has been reset and not flushed since (1 in reset)
+
+A core reset puts the core side into the first step below, and a fabric reset sets
+``need_q``, which takes a running core side there. The steps are:
+
+#. Settle. ``hold_q`` is high and ``req_q`` low. The core side waits for 16 cycles in a
+   row without an acknowledge. An acknowledge that answers a request cut off by a core
+   reset has arrived by then, as long as the fabric period is less than three core
+   periods (it is two in ``func`` and one in ``shift``), so the next acknowledge is a
+   fresh one.
+#. Request. ``req_q`` rises. In the first cycle in which the fabric side sees it, the
+   fabric side clears its pointers. It raises ``ack_q`` one cycle later and clears
+   ``need_q``.
+#. Clear. On the acknowledge the core side clears its pointers, and it lowers ``req_q``
+   two cycles later.
+#. Release. The fabric side lowers ``ack_q`` when it sees the request fall.
+#. Run. On the falling acknowledge the core side runs and lowers ``hold_q``. The fabric
+   side runs when it sees ``hold_q`` low with no request, acknowledge or ``need_q``.
+
+The FIFO pointers are not reset with their domain. Each side clears them only in the
+handshake, after the other side has stopped, so neither side ever reads a pointer that
+jumps back. The core side clears its pointers two cycles before it lowers the request,
+and the fabric side one cycle before it raises the acknowledge, so the zero is through
+the other side's synchronizer before the signal that announces it. ``hold_q`` rises at the first core edge of a reset and stays high through the
+settle step, so the fabric side sees even a short pulse.
+
+The fabric side stops taking words while either the synchronized core reset is low or
+the synchronized ``hold_q`` is high, so ``fab_in_ready`` falls at the third fabric edge
+after ``core_rst_n`` falls. A pulse that ends before a fabric edge samples the reset is
+still caught, because ``hold_q`` rises at the next core edge and stays high. The fabric
+input port notes whether the sender
+is inside a packet. If a flush starts while it is, the port takes and discards words up
+to and including the next ``fab_in_last``. A fabric reset clears this record.
+
+The fabric output port starts a message only while running, and only when the FIFO holds
+the whole message (a first word with ``last``, or two words). It copies both words into
+its own registers at once, so a flush or a core reset that follows does not cut it. While
+the core side is not running, the parser drops its open packet and the composer drops
+each message that it forms, and counts it.
 
 Cycle budget
 ------------
