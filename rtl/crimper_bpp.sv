@@ -1,6 +1,6 @@
 // Burst preamble processor top level.
 module crimper_bpp #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,44 @@
+SHELL        := /bin/bash
+PYTHON       ?= python3
+SIGNOFF_JOBS ?= 4
+CONFIG       := signoff/crimper_bpp.toml
+
+include flow/flow.mk
+
+.PHONY: test ci model-test rom cases bench bench-lanes4 signoff-ci mutants early signoff clean
+
+# QUICK CHECKS
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+rom:
+	$(PYTHON) model/sincos.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+bench:
+	tests/run_bench.sh
+
+bench-lanes4:
+	tests/run_bench.sh --lanes 4 +test=workload +test=fullscale
+
+# SIGN-OFF GROUPS RUN ON EVERY LANDING
+signoff-ci:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+early: ci-place
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# The test command that CI runs.
+test ci: model-test bench-lanes4 signoff-ci mutants early
+
+# FULL SIGN-OFF
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+clean: flow-clean
+	rm -rf build/bench build/signoff
