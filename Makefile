@@ -5,7 +5,7 @@ CONFIG       := signoff/crimper_bpp.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model-test rom cases bench bench-lanes4 signoff-ci mutants early signoff clean
+.PHONY: test ci model-test rom cases bench bench-lanes4 xcheck signoff-ci mutants early signoff clean
 
 # QUICK CHECKS
 model-test:
@@ -23,6 +23,9 @@ bench:
 bench-lanes4:
 	tests/run_bench.sh --lanes 4 +test=workload +test=fullscale
 
+xcheck:
+	scripts/xcheck.sh
+
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci
@@ -34,7 +37,7 @@ early: ci-place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # The test command that CI runs.
-test ci: model-test bench-lanes4 signoff-ci mutants early
+test ci: model-test bench-lanes4 xcheck signoff-ci mutants early
 
 # FULL SIGN-OFF
 signoff: final

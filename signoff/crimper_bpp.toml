@@ -54,3 +54,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after synthesis"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "bpp_cdc_flush"
+text = ["default: begin"]
+reason = "state_q takes only the five codes of its enum (reset to SETTLE, loaded only from state_next), so no input reaches codes 5 to 7"
+
+[[coverage.exclude]]
+module = "bpp_packet"
+text = ["default: begin"]
+reason = "the parser state takes only the six codes of its enum, so no input reaches codes 6 and 7"

@@ -6,8 +6,8 @@ module crimper_bpp_tb;
   localparam int MAX_SETS      = 32;
   localparam int MAX_REFS      = 8;
   localparam int MAX_CASES     = 48;
-  localparam int NUM_CASES     = 36;
-  localparam int NUM_SETS      = 24;
+  localparam int NUM_CASES     = 38;
+  localparam int NUM_SETS      = 26;
   localparam int NUM_REFS      = 7;
   localparam int TB_SLACK      = 4;       // words the timebase may lag the bus by
   localparam int ORDER_WINDOW  = 100;     // cycles within which two messages may swap
@@ -81,6 +81,8 @@ module crimper_bpp_tb;
   localparam int C_SAT_NEG   = 33;
   localparam int C_Q_CLAMP   = 34;        // N = 3, nearly one frequency index
   localparam int C_NEAR_SING = 35;
+  localparam int C_WEAK      = 36;        // weak bursts with small sums
+  localparam int C_WEAK_A    = 37;
 
   // REFERENCE SETS
   localparam int R_MAIN   = 0;
@@ -459,15 +461,19 @@ module crimper_bpp_tb;
       chan_valid = chan_garbage;
       chan_data = ~filler(core_cycle);
       tb_count = 0;
-      if (core_rst_n) begin
-        // released since the last edge: this word falls on the second edge and is ignored
-        core_rst_hit = 1'b0;
-        core_in_reset = 1'b0;
-        core_seen_release = 1'b1;
-        core_release_cycle = core_cycle;
-        chan_quiet = chan_garbage ? 0 : 8;
-      end
-      return;
+      if (!core_rst_n) return;
+
+      // released since the last edge
+      core_rst_hit = 1'b0;
+      core_in_reset = 1'b0;
+      core_seen_release = 1'b1;
+      core_release_cycle = core_cycle;
+      chan_quiet = chan_garbage ? 0 : 8;
+      // this word falls on the second edge and is ignored
+      if (!scan_mode) return;
+      // In test mode the port reset bypasses the synchronizer, so the word of the last edge
+      // has already counted and this one counts as well.
+      tb_count = chan_garbage ? 1 : 0;
     end
 
     if (chan_quiet > 0) begin
@@ -1137,6 +1143,16 @@ module crimper_bpp_tb;
     bad_type(4'h0, 8'hC9, 0);
     wait_messages();
     void'(burst(8'h59, C_D3, 700));
+    wait_reported(8'h59);
+    wait_messages();
+
+    // in test mode, then a grant offered as the reset ends
+    scan_mode = 1'b1;
+    tick(10);
+    core_reset(12);
+    void'(burst(8'h5A, C_D4, 700));
+    wait_reported(8'h5A);
+    scan_mode = 1'b0;
     finish_test();
   endtask
 
@@ -1357,6 +1373,16 @@ module crimper_bpp_tb;
     void'(burst(8'hA6, C_Q_CLAMP, 800));
     wait_reported(8'hA6);
     void'(burst(8'hA7, C_NEAR_SING, 800));
+    wait_reported(8'hA7);
+
+    // weak bursts, whose small sums bring the low bits of every accumulator into the offsets
+    config_case(C_WEAK);
+    tick(100);
+    void'(burst(8'hA8, C_WEAK, 800));
+    wait_reported(8'hA8);
+    config_case(C_WEAK_A);
+    tick(100);
+    void'(burst(8'hA9, C_WEAK_A, 800));
     finish_test();
   endtask
 

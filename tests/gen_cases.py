@@ -27,6 +27,9 @@ SEED_ALT = 102
 SEED_ALT2 = 103
 SEED_SRC = 104
 
+# largest shared exponent of a weak burst
+SMALL_EXPONENT = 14
+
 
 # REFERENCE SETS
 def reference_sets():
@@ -122,6 +125,10 @@ def sample_sets(refs):
     # 22: a small det, so the quotient clamps; 23: det at or below zero after normalization
     sets.append(attenuate(sets[8], 7, 3.4))
     sets.append(attenuate(sets[7], 7, 3.2))
+    # 24 and 25: weak bursts, whose small sums keep the shared exponent at 10 and 13, so the low
+    # bits of every accumulator reach the offsets
+    sets.append(channel(SEED_MAIN, -500, 25, 360, amplitude=4, noise=1.5))
+    sets.append(channel(SEED_MAIN, 1200, -40, 361, amplitude=6, noise=1.2, freq=F_A))
     return sets
 
 
@@ -176,6 +183,8 @@ CASES = [
     ("SATURATE_NEG", 21, R_MAIN, 7, F_MAX, model.OFFSET_MIN + 200, -10, model.FLAG_SATURATED),
     ("Q_CLAMP", 22, R_MAIN, 3, F_NEAR, 2000, 40, "clamp"),
     ("NEAR_SINGULAR", 23, R_MAIN, 3, F_NEAR, 2000, 40, model.FLAG_SINGULAR),
+    ("WEAK", 24, R_MAIN, 3, F_DEF, 0, 0, "small"),
+    ("WEAK_A", 25, R_MAIN, 3, F_A, 600, 0, "small"),
 ]
 
 
@@ -210,6 +219,10 @@ def generate():
             limits = (model.MANTISSA_MIN, model.MANTISSA_MAX)
             if not any(update["q_f"] in limits or update["q_s"] in limits for update in result.updates):
                 raise SystemExit(f"case {name}: no quotient reaches its clamp")
+        elif wanted == "small":
+            if result.flags or max(update["s"] for update in result.updates) > SMALL_EXPONENT:
+                raise SystemExit(f"case {name}: flags {result.flags}, shared exponents "
+                                 f"{[update['s'] for update in result.updates]}")
         elif wanted is not None and not result.flags & wanted:
             raise SystemExit(f"case {name}: flags {result.flags} lack {wanted}")
         if wanted == model.FLAG_SINGULAR and (result.cfo, result.sco) != (cfo, sco):
