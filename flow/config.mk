@@ -1,0 +1,83 @@
+export FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export PLATFORM           = asap7
+export DESIGN_NAME        = crimper_bpp
+export DESIGN_NICKNAME    = crimper_bpp
+export LANES             ?= 3
+
+export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE           = $(PROJECT_DIR)/constraints/flow.sdc
+
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# LIBRARIES AND CORNERS
+# The first Vt gives the flops, tie cells and clock buffers.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS             = -noabc -booth
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_AREA               = 0
+export ADDER_MAP_FILE        :=
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS    = 8
+export SCAN_ENABLE_PORT       = scan_en
+# The largest array is a lane's 1024 x 9 sine table, a ROM that becomes logic.
+export SYNTH_MEMORY_MAX_BITS  = 9216
+
+# FLOORPLAN
+# The outline comes from the synthesized area (outline.tcl) until DIE_AREA and
+# CORE_AREA are given here.
+export FLOORPLAN_UTILIZATION  = 54
+export FLOORPLAN_ASPECT       = 1.2
+# The margin is 8 rows and 45 M4 tracks, so the M4 pins of memories flush with
+# the core's south edge land on tracks.
+export FLOORPLAN_MARGIN       = 2.16
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macro_place.tcl
+export MEMORY_CHANNEL         = 10.0
+export MEMORY_CHANNEL_DENSITY = 40
+export MEMORY_ROW_SPAN        = 0
+export MACRO_ROWS_HALO_X      = 1.0
+export MACRO_ROWS_HALO_Y      = 1.0
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/dpl_pre.tcl
+export SCAN_CHAINS            = 16
+export SCAN_FABRIC_CHAINS     = 1
+export SCAN_FABRIC_CLOCK      = fab_clk
+
+# CLOCK TREE
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_pre.tcl

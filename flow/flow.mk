@@ -1,0 +1,50 @@
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_WORK   := $(abspath $(FLOW_SOURCE)/../build/flow)
+FLOW_CORES  ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/crimper_bpp/base
+
+# The platform assigns DONT_USE_CELLS with '=', so only the command line can
+# extend it. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -C $(FLOW_WORK) \
+	-f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place cts route final ci-place flow-clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	QT_QPA_PLATFORM=offscreen CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
+		IMAGE_FILE=$(FLOW_WORK)/reports/asap7/crimper_bpp/base/3_place.png \
+		openroad -no_init -exit $(FLOW_SOURCE)/image.tcl
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# CI stops after global placement: the scan chains are stitched there.
+ci-place:
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check_placed \
+		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/../scripts/check_floorplan.py \
+		RUN_LOG_NAME_STEM=3_3_check_floorplan CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
