@@ -1,0 +1,57 @@
+Crimper-BPP runs
+================
+
+One line per run of the flow. Slacks are at SS (setup) and FF (hold) from the flow's own
+reports, in ps, with estimated parasitics before routing. Area is standard-cell area
+without macros. A run that decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - synth-l4
+     - 8b40135
+     - synthesis, four lanes
+     -
+     -
+     -
+     -
+     -
+     - 16,416
+     - `synth-l4`_
+   * - place-l4
+     - 8b40135
+     - detailed placement, four lanes
+     - +34.3
+     - 0
+     - -10.8
+     - 0 (global route estimate)
+     -
+     - 16,339 (synthesized)
+     - `place-l4`_
+   * - cts-l4
+     - 8b40135
+     - clock tree, four lanes, stopped before repair
+     - -360.6
+     - -15,414
+     -
+     -
+     -
+     -
+     - `cts-l4`_
+
+The flow scripts of the four-lane runs were those committed in c32ec43, then still being
+written. The four-lane runs were trials for the sizing decision and the floorplan.
+
+.. _synth-l4: synth-l4.rst
+.. _place-l4: place-l4.rst
+.. _cts-l4: cts-l4.rst
