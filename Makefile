@@ -5,7 +5,7 @@ CONFIG       := signoff/crimper_bpp.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model-test rom cases bench bench-lanes4 xcheck signoff-ci mutants early signoff clean
+.PHONY: test ci generated model-test rom cases bench bench-lanes4 xcheck signoff-ci mutants early signoff clean
 
 # QUICK CHECKS
 model-test:
@@ -16,6 +16,13 @@ rom:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# Generated files must match their generators.
+generated:
+	$(PYTHON) tests/gen_cases.py --check
+	mkdir -p build/generated
+	$(PYTHON) model/sincos.py --out build/generated/bpp_sincos_rom.sv
+	cmp build/generated/bpp_sincos_rom.sv rtl/bpp_sincos_rom.sv
 
 bench:
 	tests/run_bench.sh
@@ -28,7 +35,7 @@ xcheck:
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 signoff-ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/ci
 
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
@@ -37,7 +44,7 @@ early: ci-place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # The test command that CI runs.
-test ci: model-test bench-lanes4 xcheck signoff-ci mutants early
+test ci: generated model-test bench-lanes4 xcheck signoff-ci mutants early
 
 # FULL SIGN-OFF
 signoff: final
