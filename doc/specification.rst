@@ -212,7 +212,7 @@ the round
 ``S_pq = sum_n y'_p[n] * conj(r_q[n])``, that is
 ``Re = y'_I r_I + y'_Q r_Q`` and ``Im = y'_Q r_I - y'_I r_Q`` for each sample.
 
-``|S_pq| <= 256 * 182 * sqrt(2) = 65,890``, so each part fits 18 bits. At the end of the
+``|S_pq| <= 256 * 182 * sqrt(2) = 65,891``, so each part fits 18 bits. At the end of the
 round each part becomes ``M12 = rhe(S / 64)``, the matrix entry at sample scale (the sum
 divided by 512, since 256 samples times the reference power of 2) with three fractional
 bits. It fits 12 bits (at most 1,030). The lane stores the eight values of each of its R
@@ -285,8 +285,8 @@ accumulator in one cycle:
      - 225 * 1.21e13 = 2.73e15
      - 53
 
-Here 32,768 is the sum of |m| and 5,592,320 the sum of m^2 over one round. No accumulator
-can overflow, so none saturates. The accumulators are cleared at the start of every pass.
+Here 32,768 is the sum of ``|m|`` and 5,592,320 the sum of m^2 over one round. No
+accumulator can overflow, so none saturates. The accumulators are cleared at the start of every pass.
 Each loop holds one adder and the clear multiplexer, and nothing else, because the solver
 reads all five in the cycle after the last term.
 
@@ -311,7 +311,7 @@ five sums and the offsets (CFO, SCO) in force for that pass.
 #. Scaling. The quotient is ``G/H`` in radians per sample per unit of m; the phase at
    sample n moves by half a step per unit of m, so the step in offset units is
    ``2 * 2^24 / (2 pi)`` times the quotient. With ``K = rhe(2^25 / (2 pi)) = 5,340,354``,
-  ``step_f = (q_f * K + 2^23) >> 24`` and ``step_s = (q_s * K + 2^23) >> 24``.
+   ``step_f = (q_f * K + 2^23) >> 24`` and ``step_s = (q_s * K + 2^23) >> 24``.
 #. Update. ``CFO = clamp(CFO + step_f)`` and ``SCO = clamp(SCO + step_s)``, clamped to
    the 24-bit range. A clamp sets the burst's saturated flag. The step is added because a
    positive e means that the estimate is low.
@@ -583,3 +583,469 @@ Cycle budget
 At three lanes the same items give 3,364 against 3,422. The testbench measures from the
 capture of the last preamble sample to the acceptance of the last report beat with
 ``rpt_ready`` held high.
+
+Size
+----
+
+The lane count moves the size most, so the first synthesis counted cells by unit before
+LANES was set. Both runs below synthesized the full RTL against the SS libraries at
+1.0 GHz, before scan. Run ``synth-l4`` is commit 8b40135 with LANES = 4, and run
+``synth-l3`` is commit c32ec43 with LANES = 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan estimate
+     - ``synth-l4``, four lanes
+     - ``synth-l3``, three lanes
+   * - lanes
+     - 40,000
+     - 63,181
+     - 47,961
+   * - reduction and accumulators
+     - 3,000
+     - 16,642
+     - 14,356
+   * - Newton solver
+     - 4,000
+     - 8,324
+     - 8,472
+   * - capture
+     - 2,000
+     - 2,116
+     - 2,116
+   * - packet unit, report, sequencer and the two FIFOs
+     - 4,000
+     - 10,571
+     - 9,737
+   * - fabric side, flush, reset synchronizers and top
+     -
+     - 589
+     - 589
+   * - memory wrappers (nine)
+     -
+     - 621
+     - 621
+   * - total cells
+     - 53,000
+     - 102,044
+     - 83,852
+   * - flops
+     -
+     - 11,363
+     - 9,961
+   * - clock gates (inferred)
+     -
+     - 104 (96)
+     - 100 (93)
+   * - area including the nine memories
+     -
+     - 16,416 um2
+     - 14,114 um2
+
+LANES is the value whose total comes nearest 53,000. Three lanes are 30,852 cells away
+and four are 49,044 away, so LANES is 3. The cycle bound is then 3,422 (section Cycle
+budget).
+
+Every unit came out above its estimate, and the three-lane counts are the corrected
+estimates from here on. A lane is about 16,000 cells, most of them in multipliers that
+synthesis maps for speed and in two quarter-wave sine tables built as logic. The
+reduction's weighting grows with
+the lane count, by 2,286 cells a lane between the two runs, and the solver is about 8,400
+cells because its multiplier, divider and wide adders are also mapped for speed. The run
+record of ``synth-l4`` has the diagnosis.
+
+The limits set ``cells`` to 106,000, twice the plan's estimate, and sign-off's size check
+accepts a synthesized netlist of up to 1.5 times that, 159,000 cells. The three-lane
+netlist is 79% of the limit and 53% of that ceiling.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlist by ``flow/outline.tcl``. The script
+sums the standard-cell area, with each flop counted at the size of the SDFH twin that
+replaces it after the floorplan, adds the memories and divides by the starting utilization
+of 54%. The core is 1.2 times as wide as it is high. Its width is rounded up to whole
+sites (0.054 um) and its height to whole rows (0.27 um). A margin of 2.16 um (eight rows)
+surrounds the core, so that the M4 pins of memories flush with its south edge land on
+tracks.
+
+The floorplan of run ``synth-l3`` counts 11,668 um2 of standard cells at scan size (9,948
+flops swapped) and 3,160 um2 of memories. Note that the 14,114 um2 of the synthesis
+already contains the memories. This gives:
+
+* core area (11,668 + 3,160) / 0.54 = 27,459 um2
+* width sqrt(1.2 x 27,459) = 181.52 um, rounded up to 3,362 sites, 181.548 um
+* height 181.52 / 1.2 = 151.27 um, rounded up to 561 rows, 151.470 um
+* utilization 53.9%, and a die of 185.868 x 155.790 um
+
+The outline is fixed at RTL freeze. From then on ``CORE_AREA`` and ``DIE_AREA`` are given
+in the flow configuration, the script takes them as they are and reports the utilization
+that results, and the outline joins the sign-off limits.
+
+Memory row
+~~~~~~~~~~
+
+Every sample word leaves a memory for its lane and every reference word goes to all
+lanes, so the memories form one row along the south edge with the lanes above them.
+
+* The row starts at the west edge of the core, flush with its south edge, and its units
+  stand back to back (``MEMORY_ROW_SPAN`` = 0).
+* Sample memory k serves lane k mod LANES. A lane's memories are placed in facing pairs
+  across a pin channel. The west memory of a pair is mirrored (MY) so that its pins face
+  east, and the east one is R0. A lane's odd memory stands alone, mirrored, with its
+  channel on its east side.
+* The reference memory feeds every lane. It is inserted between two lanes' groups where it
+  splits the count of memories most evenly. The groups stay whole.
+* A channel is 10.0 um, rounded up to 186 sites (10.044 um). Its rows are tapped at both
+  ends and hold the read registers and the hold buffers of the memory inputs.
+* ``flow/macro_place.tcl`` finds the memories by name query, derives the order from
+  LANES and stops if the row is wider than the core.
+
+At three lanes the groups are lane 0 (S0, S3, S6), lane 1 (S1, S4, S7) and lane 2 (S2,
+S5). The reference memory goes after lane 0, which leaves three memories west of it and
+five east (after lane 1 it would be six and two). At four lanes the split is four and
+four, and the reference memory is in the middle of the row. The three-lane row, from the
+floorplan of run ``synth-l3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from west
+     - memory
+     - lane
+     - orientation
+     - x of west edge (um)
+   * - 1
+     - sample 0
+     - 0
+     - MY, channel east
+     - 2.160
+   * - 2
+     - sample 3
+     - 0
+     - R0
+     - 20.574
+   * - 3
+     - sample 6
+     - 0
+     - MY, channel east
+     - 28.944
+   * - 4
+     - reference
+     - all
+     - MY, channel east
+     - 47.358
+   * - 5
+     - sample 1
+     - 1
+     - MY, channel east
+     - 65.772
+   * - 6
+     - sample 4
+     - 1
+     - R0
+     - 84.186
+   * - 7
+     - sample 7
+     - 1
+     - MY, channel east
+     - 92.556
+   * - 8
+     - sample 2
+     - 2
+     - MY, channel east
+     - 110.970
+   * - 9
+     - sample 5
+     - 2
+     - R0
+     - 129.384
+
+A memory is 8.36 x 42 um and takes 155 sites (8.37 um). The row holds three pairs of
+26.784 um and three lone memories of 18.414 um, 135.6 um in all, or 75% of the core
+width. The memories take the lowest 42 um of the 151.5 um core height. A row spread over
+85% of the width was worse on the four-lane trial (run ``place-l4``), with 224 overflowed
+tiles against 35 and 14 ps against 30 ps of setup slack, so the row stays packed.
+
+What sits where
+~~~~~~~~~~~~~~~
+
+::
+
+                   north: fab_* pins, centred at 3/4 of the width
+      +--------------------------------------------------------------------+
+      |         reduction and accumulators, solver         |  packet unit, |
+      |                                                    |  both FIFOs   |
+    W | capture                                            |               | E
+      |     lane 0     |        |     lane 1     | lane 2  |  report       |
+      |                |        |                |         |  registers    |
+      | S0 ch S3 S6 ch | REF ch | S1 ch S4 S7 ch | S2 ch S5|               |
+      +--------------------------------------------------------------------+
+                   south: scan ports
+
+* Each lane sits over its own memories.
+* The reduction and accumulators sit above the centre of the lanes, so that every lane's
+  terms travel about the same distance, and the solver beside them.
+* The capture registers are at the west edge beside the channelizer pins, and the 256-bit
+  write bus runs east along the top of the memory row.
+* The report registers are at the east edge, east of the memory row.
+* The packet unit and both FIFOs are under the fabric pins in the east half of the north
+  edge.
+
+We start without fences and add them only where placement shows a need. The four-lane
+trial (run ``place-l4``) put the reduction and the fourth lane east of the packed row.
+
+Keep-outs
+~~~~~~~~~
+
+* Rows are cut back 1.0 um around every memory, and the memory grid has the same halo.
+* Each pin channel carries a partial blockage of 40% density from the row's base to 2 um
+  above the memories, which keeps global placement from packing the channel and its mouth
+  with lane logic. The blockages become soft before detailed placement, because the
+  legalizer treats a partial blockage as a hard one.
+* Taps are placed every 25 um in each row, and at both ends of every short row segment
+  beside the memories.
+
+Pins
+~~~~
+
+The pins of a group take consecutive slots 0.192 um apart along the edge. They alternate
+between the edge's two layers, each snapped to its own tracks, so each layer carries a pin
+every 0.384 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports, in order
+     - place
+   * - west
+     - M4, M6
+     - ``chan_data[127:0]``, ``core_rst_n``, ``core_clk``, ``chan_valid``,
+       ``chan_data[255:128]``
+     - centred on the edge, 259 pins over 50 um of 155.8 um
+   * - east
+     - M4, M6
+     - ``rpt_data``, ``rpt_valid``, ``rpt_last``, ``rpt_ready``
+     - centred on the edge, 67 pins over 13 um
+   * - north
+     - M5, M7
+     - ``fab_in_data``, ``fab_in_valid``, ``fab_in_last``, ``fab_in_ready``,
+       ``fab_clk``, ``fab_rst_n``, ``fab_out_ready``, ``fab_out_valid``,
+       ``fab_out_last``, ``fab_out_data``
+     - centred at 3/4 of the width, 72 pins over 14 um
+   * - south
+     - M5, M7
+     - ``scan_in[i]`` and ``scan_out[i]`` for chain i, then ``scan_en``, ``scan_mode``
+     - chain i of 0 to 14 under the middle of the i-th of 15 equal strips from the west,
+       chain 15 near the east corner, the test controls just east of the middle
+
+Signals route on M1 to M7. The router uses M2 to M7, and M1 carries the cells' pins and
+rails. Clock nets route on M4 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The supply enters at the block's pins, which are the M9 straps. A mesh on M9, M8 and M7
+takes the current down to straps on M6 and M5 and to the rails on M2 and M1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - mesh
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 10.8
+   * - M9
+     - mesh and supply pins, to the block boundary
+     - 1.6
+     - 10.8
+   * - M5 over each memory
+     - macro grid
+     - 0.12
+     - 1.296
+
+Each pitch holds one VDD and one VSS stripe. The memories' own supply stripes run east to
+west on M4, and the macro grid picks them up and meets the M6 straps. The rails connect to
+M5 through a stacked via. The M6 to M7 and M8 to M9 vias get a wider cut pitch (0.078 and
+0.114 um) than the grid generator would use, because its default breaks the layout rules.
+
+Sign-off computes the power at SS from the workload run, and the grid is designed for that
+total.
+
+* The memories' Liberty gives 1.345 pJ for each clock edge, rise and fall, so 2.69 mW
+  while a memory is clocked at 1.0 GHz. Sign-off adds 1.5 mW for each memory, which gives
+  4.19 mW each and at most 37.7 mW for the nine. The Liberty is a typical view, so these
+  are estimates.
+* The logic's power comes from the activity of the workload run on the final netlist. It
+  is not known yet.
+
+The static drop is held to 3% of the supply on each rail at SS, which is 18.9 mV of the
+0.63 V on VDD and on VSS separately.
+
+Clock tree
+----------
+
+``core_clk`` gets one tree from its pin at the middle of the west edge, built with LVT
+buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``).
+
+* The tree builder would give the memories a macro tree of their own, clocked well ahead
+  of the registers around them. Their clock pins are therefore taken off the net before
+  the tree is built, and afterwards each memory joins the leaf net of its wrapper's
+  read-enable flop, so that it sees the arrival of the registers beside it.
+* Clock wires are estimated on M5 (19 ohm/um instead of the platform's 51 ohm/um).
+* The insertion delay is held to 350 ps and the skew to 80 ps over every sink, memories
+  included, at SS and at FF. With that skew every register, and so every port register,
+  is within 80 ps of the mean arrival that the port budgets count from.
+* After the tree the constraints are read again with propagated clocks, and timing is
+  repaired at both corners with a hold margin of 20 ps.
+
+The first tree, built by the stock builder on the four-lane trial, missed both caps (run
+``cts-l4``), and its record gives the cause.
+
+Clock gates are ``bpp_clock_gate``, a wrapper of ``ICGx1_ASAP7_75t_R``. The RTL has one
+for each lane, the reduction, the solver, the capture write path and the report buffer,
+seven at three lanes. Synthesis gates every bank of 8 or more flops that share an enable.
+The SE pin of every gate is ``scan_en``, so all gates are open during shift. Every gate is
+open while its domain is in reset, so that the synchronous reset reaches every register.
+
+``fab_clk`` enters in the fabric group on the north edge and drives only the fabric side of
+the FIFOs, the fabric ports, the fabric side of the flush and the fabric reset
+synchronizer. It needs a small tree.
+
+Scan
+----
+
+The block is full scan.
+
+* After the floorplan every flop is swapped for its SDFH twin of the same drive and Vt,
+  keeping its name and nets. The only exceptions are the four flops of the two reset
+  synchronizers, which have an asynchronous reset that no ASAP7 scan flop has.
+* An SDFH has only the inverted output QN, so each chain inverts between flops.
+* There are 16 chains. Chains 0 to 14 are on ``core_clk`` and chain 15 is on ``fab_clk``.
+  Each flop's clock is traced through buffers, inverters and clock gates to its port.
+* The chains are stitched after global placement. The core flops are sorted from west to
+  east and cut into 15 strips of equal count, within one flop. Each chain runs north
+  through the west half of its strip and back south through the east half, so that both
+  of its ports sit on the south edge under its strip. Chain 15 holds every fabric flop,
+  so its length is set by the fabric side.
+* No chain ends on the first stage of a synchronizer, whose output would then reach a
+  port. If it would, the last flop that is not such a stage is moved to the end.
+* In ``scan_mode`` each domain's reset comes straight from its port, so that the tester
+  controls the resets.
+* Shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1.
+
+The flow's constraints leave ``scan_en`` and ``scan_mode`` free, with a 400 ps input
+budget, so that the shift paths get hold repair. The two sign-off modes set them by case
+analysis.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the block's registers, which the
+constraints take from the built tree at each corner. The neighbour's share of each period
+is the delay set on the port. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
+output is loaded with 10 fF. Minimum delays are 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block
+     - inside the block
+   * - ``chan_valid``, ``chan_data`` (in)
+     - core
+     - 400 ps
+     - 600 ps
+   * - ``rpt_valid``, ``rpt_last``, ``rpt_data`` (out)
+     - core
+     - 450 ps
+     - 550 ps
+   * - ``rpt_ready`` (in)
+     - core
+     - 550 ps
+     - 450 ps
+   * - ``fab_in_*``, ``fab_out_ready`` (in)
+     - fabric
+     - 1.1 ns
+     - 0.9 ns
+   * - ``fab_in_ready``, ``fab_out_*`` (out)
+     - fabric
+     - 1.1 ns
+     - 0.9 ns
+   * - ``scan_in`` (in) in ``func``
+     - core (chain 15 fabric)
+     - 400 ps
+     - 600 ps
+   * - ``scan_out`` (out) in ``func``
+     - core (chain 15 fabric)
+     - 450 ps
+     - 550 ps
+   * - every port in ``shift``
+     - both at 10 ns
+     - 4 ns
+     - 6 ns
+
+``rpt_ready`` gets 550 ps, the complement of the 450 ps output budget, because the
+equalizer drives it from its own register under the same split as our report outputs. The
+450 ps left here go to the load enable of the report registers. The clock uncertainty also
+comes out of the inside share (for ``rpt_ready``, 450 - 30 = 420 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 30 ps
+     - 10 ps
+   * - ``fab_clk``
+     - 60 ps
+     - 10 ps
+
+The same figures apply in ``shift``. Setup and hold are checked in both modes at SS and
+FF, with a derate of 5% early and late on cells and nets. The memory has only a typical
+view (0.7 V, 25 C), so its cells get 10%, and figures that rest on its timing are
+estimates.
+
+The following paths are bounded by a maximum delay of 0.8 ns without clock latency and
+have no hold check:
+
+* the Gray pointers and the flush handshake into the first stage of their two-stage
+  synchronizers, in both directions
+* the FIFO words into the reading domain
+* the two reset ports, which are asserted asynchronously
+
+A pointer launched by the core can change every core cycle, so the bits of one update
+must reach the synchronizer within one core period of each other. Their spread is at most
+the bound plus the skew plus the larger uncertainty, 800 + 80 + 60 = 940 ps, inside the
+1,000 ps period. The FIFO words are read only behind the synchronized write pointer, and
+with the same bound they settle before the pointer that announces them.

@@ -48,6 +48,16 @@ without macros. A run that decided something has a record beside this file.
      -
      -
      - `cts-l4`_
+   * - synth-l3, place-l3
+     - c32ec43
+     - global placement, three lanes (``make ci-place LANES=3``)
+     - +21.6
+     - 0
+     - -10.2
+     -
+     -
+     - 11,668 (synthesized, flops at scan size)
+     - `synth-l3`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -55,3 +65,4 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _synth-l4: synth-l4.rst
 .. _place-l4: place-l4.rst
 .. _cts-l4: cts-l4.rst
+.. _synth-l3: synth-l3.rst
