@@ -23,7 +23,7 @@ First round: ordinary operation
        step doubles the error.
      - serious
      - The step is added to the offsets.
-     - model test of shrinking CFO and SCO errors; bench ``test=workload`` with nonzero
+     - model ``test_offset_errors_shrink``; bench ``test=workload`` with nonzero
        offsets
    * - O2
      - The quotient G/H is about 3.7e-4 rad per sample for 1,000 LSB, so an integer
@@ -31,24 +31,24 @@ First round: ordinary operation
      - serious
      - The quotient keeps 24 fractional bits and is scaled by 2^25 / (2 pi) into offset
        units.
-     - same model test, in offset LSBs
+     - model ``test_offset_errors_shrink`` (in offset LSBs) and ``test_unscaled_step_fails``
    * - O3
      - With n from 0 to 255 as the weight, the phase that M_k absorbed cancels the next
        step, and 56% of the error is left after three iterations.
      - serious
      - Weights are m = 2n - 255 and m^2.
-     - model test that one iteration removes a pure CFO error
+     - model ``test_one_iteration_removes_cfo_error`` and ``test_uncentred_weights_fail``
    * - O4
      - M_k kept as the raw round sum is 512 times the sample, and H_ff overflows 52 bits.
      - serious
      - M_k is the sum divided by 512 and rounded; widths derived in the specification
        (section Reduction and accumulators).
-     - model test at full scale with width assertions; bench ``test=full_scale``
+     - model ``test_full_scale_widths``; bench ``test=fullscale``
    * - O5
      - At three lanes the idle lane's last term is added 256 more times.
      - serious
      - Terms carry a valid bit; invalid terms are zeroed before the tree.
-     - model test at three and four lanes; three-lane RTL run in CI
+     - model ``test_lane_count_does_not_change_results``; the bench at three lanes and a four-lane copy (``make bench-lanes4``) in CI
 
 First round: limits, errors and mode changes
 --------------------------------------------
@@ -95,22 +95,22 @@ First round: limits, errors and mode changes
      - After a core reset a GRANT 2^30 counts ahead blocks the slot for a second.
      - serious
      - More than 2^24 ahead is rejected as early; STATUS carries the timebase.
-     - bench ``test=errors``
+     - bench ``test=config``
    * - L7
      - A frequency index of -16 exceeds the derived widths.
      - minor
      - -16 is out of range and the CONFIG is rejected.
-     - bench ``test=errors``
+     - bench ``test=config``
    * - L8
      - An iteration count of 0 gives no report and a hang.
      - minor
      - 0 is out of range and the CONFIG is rejected.
-     - bench ``test=errors``
+     - bench ``test=config``
    * - L9
      - A unit behind a closed clock gate misses the synchronous reset.
      - minor
      - Every clock gate is open while its domain is in reset.
-     - four-state reset simulation; bench reset while idle
+     - ``scripts/xcheck.sh`` (four-state simulation, reset while idle with the gates closed)
 
 First round: budgets
 --------------------
@@ -171,7 +171,7 @@ Second round
      - serious
      - The phase is zero at sample 127 of every round; the reported matrices refer to
        sample 127.
-     - model test of a 0.0123 rad per sample CFO error with three iterations
+     - model ``test_pass_to_pass_rotation`` and ``test_phase_reference_at_sample_zero_fails``
    * - R2
      - A REFLOAD that opens just after capture delays the passes past the cycle bound,
        loses the next burst as an overrun, or changes the reference between passes.
@@ -199,3 +199,43 @@ Second round
      - minor
      - It is dropped without stalling and counted in the next STATUS.
      - bench ``test=fifo_full``
+
+Found while building the model
+------------------------------
+
+These came from the reference model's tests, after the two review rounds. The first
+changes the solver, so its row gives the case that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Eight equal frequency indices make the true det zero, but the floored mantissas can
+       leave det > 0 (16 of 100 seeds), and the solver then steps by about 2.7M LSB with
+       no flag.
+     - serious
+     - A det that does not exceed ``a + d + 2|b|``, the error that the floors can leave,
+       is taken as singular.
+     - model ``test_equal_frequency_indices_are_singular`` and
+       ``test_equal_indices_check_rejects_plain_sign_test``; bench ``test=fullscale``
+       (near-singular case)
+   * - M2
+     - The shared exponent is set by H_ss, so one unit of the gradient mantissa moves the
+       CFO by 20 to 95 LSB, and the last update can leave an error of that order.
+     - minor
+     - None: 95 LSB is 4.6 mrad across half the preamble, below the resolution of an
+       8-bit sample. The specification states the quantum.
+     - model ``test_offset_errors_shrink`` (holds the error to the quantum)
+   * - M3
+     - With independent random references on X and Y, each matrix entry picks up leakage
+       from the other polarization (up to 6 sample units at an entry of 56).
+     - minor
+     - None in the block: references whose polarizations are orthogonal remove it, and
+       the integration notes ask the MAC for them.
+     - model ``test_pass_to_pass_rotation`` (orthogonal references)
