@@ -85,9 +85,11 @@ set fabric_words [get_cells u_fifo_in.mem_q*]
 
 # Gray pointers and flush handshake into two-stage synchronizers, bounded so that a
 # pointer's bits stay within one core period of each other.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks fab_clk] -to $core_synchronizers
+# The bound starts at registers only: the test inputs, timed against core_clk here, reach
+# the synchronizers through the reset bypass, and in both sign-off modes they are constant.
+set_max_delay 800 -ignore_clock_latency -from [all_registers -clock fab_clk] -to $core_synchronizers
 # A synchronizer's first stage has no hold requirement against the other clock.
-set_false_path -hold -from [get_clocks fab_clk] -to $core_synchronizers
+set_false_path -hold -from [all_registers -clock fab_clk] -to $core_synchronizers
 # FIFO words are read only behind the synchronized write pointer, so they must settle
 # before that pointer does.
 set_max_delay 800 -ignore_clock_latency -from $fabric_words -to [get_clocks core_clk]
@@ -100,9 +102,10 @@ set core_words [get_cells u_fifo_out.mem_q*]
 
 # Gray pointers, flush handshake and the core reset state into two-stage synchronizers,
 # bounded so that a pointer's bits stay within one core period of each other.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_synchronizers
+# The bound starts at registers only, as above.
+set_max_delay 800 -ignore_clock_latency -from [all_registers -clock core_clk] -to $fabric_synchronizers
 # A synchronizer's first stage has no hold requirement against the other clock.
-set_false_path -hold -from [get_clocks core_clk] -to $fabric_synchronizers
+set_false_path -hold -from [all_registers -clock core_clk] -to $fabric_synchronizers
 # FIFO words are read only behind the synchronized write pointer, so they must settle
 # before that pointer does.
 set_max_delay 800 -ignore_clock_latency -from $core_words -to [get_clocks fab_clk]
