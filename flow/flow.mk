@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -C $(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-place flow-clean
+.PHONY: synth floorplan place cts grt route final eco ci-place flow-clean
 
 synth:
 	$(ORFS) synth
@@ -32,11 +32,19 @@ place:
 cts:
 	$(ORFS) cts
 
+# Global routing alone, to judge timing and congestion before detailed routing.
+grt:
+	$(ORFS) 5_1_grt
+
 route:
 	$(ORFS) route
 
 final:
 	$(ORFS) finish
+
+# Changes to the final database that need no new routing.
+eco:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
 # CI stops after global placement: the scan chains are stitched there.
 ci-place:
