@@ -53,6 +53,10 @@ set_output_delay {*}$core -min 0 $scan_outputs
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max 400 $test_controls
 set_input_delay {*}$core -min 0 $test_controls
+# scan_mode is 0 in func and 1 in shift and never changes within a mode (both sign-off
+# SDCs hold it by case analysis), so its paths to the clock-gate enables and reset
+# multiplexers are not timed here. scan_en stays timed so that shift paths get repair.
+set_false_path -from [get_ports scan_mode]
 
 # FABRIC CLOCK PORTS
 set fabric [at_mean_arrival fab_clk]

@@ -36,8 +36,11 @@ export SCAN_ENABLE_PORT       = scan_en
 export SYNTH_MEMORY_MAX_BITS  = 9216
 
 # FLOORPLAN
-# The outline comes from the synthesized area (outline.tcl) until DIE_AREA and
-# CORE_AREA are given here.
+# The outline was derived by outline.tcl from the three-lane synthesized area
+# (11,668 um2 of cells at scan size plus 3,160 um2 of memories, at 54% and 1.2:1)
+# and is fixed here since RTL freeze.
+export CORE_AREA              = 2.160 2.160 183.708 153.630
+export DIE_AREA               = 0.000 0.000 185.868 155.790
 export FLOORPLAN_UTILIZATION  = 54
 export FLOORPLAN_ASPECT       = 1.2
 # The margin is 8 rows and 45 M4 tracks, so the M4 pins of memories flush with
