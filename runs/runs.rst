@@ -58,6 +58,46 @@ without macros. A run that decided something has a record beside this file.
      -
      - 11,668 (synthesized, flops at scan size)
      - `synth-l3`_
+   * - place-l3b
+     - 7463c30
+     - detailed placement, three lanes, clock-tree hooks in
+     - +3.9
+     - 0
+     - -9.7
+     -
+     -
+     - 11,548 (53.5%)
+     - `route-l3`_
+   * - cts-l3
+     - 7463c30
+     - clock tree and repair (flow SDC before 0111c64)
+     - -143.4
+     - -10,587
+     - +18.4
+     -
+     -
+     -
+     - `route-l3`_
+   * - grt-l3
+     - 7463c30
+     - global route (flow SDC before 0111c64; -23.3 and -209 re-timed after it)
+     - -152.5
+     - -4,474
+     - +19.7
+     - 0
+     -
+     - 12,914 (58.5%)
+     - `route-l3`_
+   * - route-l3
+     - 7463c30
+     - detailed route, fill, GDS; func SDC on the extracted layout
+     - +40.8 (SS)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 12,914 (58%)
+     - `route-l3`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -66,3 +106,4 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _place-l4: place-l4.rst
 .. _cts-l4: cts-l4.rst
 .. _synth-l3: synth-l3.rst
+.. _route-l3: route-l3.rst
