@@ -4,6 +4,7 @@ SIGNOFF_JOBS ?= 4
 CONFIG       := signoff/crimper_bpp.toml
 
 include flow/flow.mk
+include views.mk
 
 .PHONY: test ci generated model-test rom cases bench bench-lanes4 xcheck signoff-ci mutants early signoff clean
 
@@ -47,8 +48,15 @@ early: ci-place
 test ci: generated model-test bench-lanes4 xcheck signoff-ci mutants early
 
 # FULL SIGN-OFF
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+# Every part runs, and the target fails at the end if any of them failed.
+signoff:
+	@failed=""; \
+	$(MAKE) flow-clean && $(MAKE) final || failed="$$failed final"; \
+	$(MAKE) views || failed="$$failed views"; \
+	signoff run $(CONFIG) -j 8 --out build/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	echo "PASS make signoff"
 
 clean: flow-clean
-	rm -rf build/bench build/signoff
+	rm -rf build/bench build/signoff build/views build/own_checks

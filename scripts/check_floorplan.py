@@ -65,7 +65,10 @@ width = um(core.dx())
 height = um(core.dy())
 if abs(width / height - ASPECT) > 0.01:
     fail("outline", f"core is {width:.2f} x {height:.2f} um, not {ASPECT}:1")
-area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in instances)
+# Fill and decap cells, added after routing, occupy the free rows and are left out.
+placed = [inst for inst in instances if not inst.getMaster().isFiller()
+          and not inst.getMaster().getName().startswith("DECAP")]
+area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in placed)
 utilization = 100.0 * area / (width * height)
 if not UTILIZATION - 1.0 <= utilization <= UTILIZATION_CEILING:
     fail("utilization", f"{utilization:.1f}% of the core, outside {UTILIZATION - 1.0}..{UTILIZATION_CEILING}%")

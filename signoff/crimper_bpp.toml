@@ -1,5 +1,6 @@
 include = "signoff/crimper_bpp.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/crimper_bpp/base/1_2_yosys.v"
@@ -65,3 +66,8 @@ reason = "state_q takes only the five codes of its enum (reset to SETTLE, loaded
 module = "bpp_packet"
 text = ["default: begin"]
 reason = "the parser state takes only the six codes of its enum, so no input reaches codes 6 and 7"
+
+# REGISTER NAMES
+[[retimed]]
+registers = ["g_lane*.u_lane.correlation_high_q", "g_lane*.u_lane.correlation_low_q", "g_lane*.u_lane.correlation_carry_q"]
+reason = "synthesis packs each lane's eight correlation registers into two vectors of four, so the netlist's index pairs do not follow the RTL's array index"
