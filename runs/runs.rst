@@ -98,6 +98,16 @@ without macros. A run that decided something has a record beside this file.
      - 0
      - 12,914 (58%)
      - `route-l3`_
+   * - signoff-l3
+     - 7c4751b
+     - whole sign-off run on route-l3: 26 checks pass, rtl and electrical fail
+     - +40.4 (SS)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 beyond stock
+     - 12,782 (58.5%)
+     - `signoff-l3`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -107,3 +117,4 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _cts-l4: cts-l4.rst
 .. _synth-l3: synth-l3.rst
 .. _route-l3: route-l3.rst
+.. _signoff-l3: signoff-l3.rst

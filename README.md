@@ -7,49 +7,55 @@ a correlation pass and Newton iterations, and reports them to the equalizer befo
 burst ends. This repository holds one flat ASAP7 block, `crimper_bpp`, with a 1.0 GHz core
 clock, three processing lanes and nine `fakeram7_256x32` memories.
 
-![Placed three-lane design](doc/images/crimper_bpp_place_l3.png)
+![Routed three-lane design](doc/images/crimper_bpp_final.png)
 
-Placement of run `place-l3` (commit c32ec43): the memory row along the south edge, lanes
-in green, yellow and cyan, reduction red, solver dark green, packet unit and FIFOs blue.
+The routed run `route-l3` (commit 7463c30): the memory row along the south edge, lanes
+in green, yellow and cyan, reduction red, solver dark green, packet unit and FIFOs blue,
+capture and memory read registers purple.
 
-**Status: not signed off.** The block is placed at three lanes; the clock tree, routing and
-the whole sign-off run are open (see below).
+**Status: not signed off.** The design is routed to GDS at three lanes and the whole
+sign-off run has been made; the items that it failed are listed in `signoff/pending` and
+below. RTL freeze is at commit bfcf8be (see `runs/`).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock at SS, with scan, clock gates, OCV and uncertainty | 1.0 GHz | WNS +21.6 ps, TNS 0 after global placement (estimated wires, ideal clock) | `place-l3`, c32ec43 |
-| report latency at the signed-off lane count | ceil(8/LANES) x 1,024 + 350 = 3,422 cycles at three lanes | 3,283 cycles | bench `test=workload`, 1f191ca |
-| lanes | 3 or 4, nearest 53,000 cells | 3 (83,852 synthesized cells; 102,044 at four) | `synth-l3`, `synth-l4` |
-| SLVT share | at most 25% of cells | 11.6% | `place-l3`, c32ec43 |
-| starting utilization | 54% | 53.9% (core 181.5 x 151.5 um) | `place-l3`, c32ec43 |
-| core clock insertion delay and skew, SS and FF | at most 350 ps and 80 ps | not yet measured (no clock tree on the three-lane design) | open |
-| static IR drop per rail at SS | at most 3% | not yet measured | open |
-| hold at FF | 0 ps or better | -10.2 ps before the clock tree (scan links) | `place-l3`, c32ec43 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; 99.8% lines, 99.9% branches; 29 of 30 and 19 of 20 | `signoff --only`, 1f191ca |
+Figures are from the sign-off run `signoff-l3` on the routed database of `route-l3`
+unless the row names another run. Memory paths rest on the kit's typical-only
+`fakeram7_256x32` timing view, derated by 10%, so they are estimates.
 
-Figures from estimated parasitics are placement estimates, not sign-off figures. The memory
-timing comes from the kit's typical-only `fakeram7_256x32` view, derated by 10%, so every
-memory path figure is an estimate.
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock 1.0 GHz at SS, OCV 5%, 30 ps uncertainty | setup slack >= 0 in func and shift | met (slack check, 42 of 42 items) | `signoff-l3` |
+| hold at SS and FF, 10 ps uncertainty | slack >= 0 | met (slack check) | `signoff-l3` |
+| accumulator loop slack, each corner | reported on its own | setup +222.8 ps at SS; hold +63.3 ps at SS, +27.5 ps at FF | `route-l3` |
+| core clock insertion delay | at most 350 ps at SS and FF | 316.8 ps at SS, 193.1 ps at FF | `route-l3` |
+| core clock skew over every sink | at most 80 ps at SS and FF | 71.9 ps at SS, 45.8 ps at FF | `route-l3` |
+| SLVT share | at most 25% of cells | 10.5% | `route-l3` |
+| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles | bench `test=workload` |
+| lanes | 3 or 4, nearest 53,000 cells | 3 (83,852 synthesized cells; 102,044 at four) | `synth-l3`, `synth-l4` |
+| starting utilization | 54% | 53.9% at floorplan, 58% routed | `synth-l3`, `route-l3` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 14 SE pins over 320 ps at FF; 14 scan ports without a buffer | `signoff-l3` |
+| static IR drop per rail at SS | at most 3% | 1.14% (7.2 mV), at 61.5 mW of which 38.9 mW are the memories | `signoff-l3` |
+| DRC, LVS | no class of error beyond a stock block's | both pass (the DRC deck ran on 61 of 304 windows) | `signoff-l3` |
+| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 99.8% and 99.9%; 29 of 30 and 19 of 20 | `signoff-l3` |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface notes, integration notes and the review table (`doc/`).
-- Bit-exact reference model with its tests (`model/`, `tests/test_model.py`).
-- Full-size RTL of every unit, LANES set to 3 from the first synthesis.
-- Self-checking testbench with ten runs, passing at three lanes and at four.
-- Constraints by mode (`constraints/`), with a written reason for every exception.
-- Flow through global placement on the designed floorplan, with the placement and
-  floorplan checks, and `signoff run --early` passing.
+- Specification with the plan's floorplan and clocking, interface notes, integration
+  notes and the review table (`doc/`).
+- Bit-exact reference model with its tests, full-size RTL of every unit with LANES set to
+  3 from the first synthesis, and RTL freeze.
+- Self-checking testbench with ten runs, passing at three lanes and on a four-lane copy;
+  the four-state reset simulation and the scan shift simulation.
+- Constraints by mode, with a written reason for every exception.
+- The flow from RTL to GDS on the designed floorplan, with the clock tree within its caps
+  and timing met in both modes at both corners.
 
-Open:
+Open (each is a row of `signoff/pending`):
 
-- Clock tree, routing, GDS and the hand-off views on the three-lane design.
-- The whole `signoff run` in both modes and corners.
-- RTL freeze.
+SIGNOFF_OPEN
 
 ## Using the repository
 
