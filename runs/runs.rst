@@ -118,3 +118,13 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _synth-l3: synth-l3.rst
 .. _route-l3: route-l3.rst
 .. _signoff-l3: signoff-l3.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bfcf8be (LANES = 3); no file under ``rtl/`` has changed
+since. The three-lane synthesis of ``synth-l3`` gives 10,954 um2 of standard cells
+before scan and 11,668 um2 with every flop at its scan size. With the nine memories
+(3,160 um2) at 54% utilization and 1.2:1, that is a core of 181.548 x 151.470 um (die
+185.868 x 155.790 um), which ``flow/config.mk`` fixes since commit 7c4751b. An RTL change
+from here needs a reason from a report, a review or a failing test.

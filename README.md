@@ -15,7 +15,8 @@ capture and memory read registers purple.
 
 **Status: not signed off.** The design is routed to GDS at three lanes and the whole
 sign-off run has been made; the items that it failed are listed in `signoff/pending` and
-below. RTL freeze is at commit bfcf8be (see `runs/`).
+below. RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size and
+a core of 181.548 x 151.470 um (`runs/runs.rst`).
 
 ## Targets and results
 
