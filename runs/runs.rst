@@ -108,6 +108,16 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock
      - 12,782 (58.5%)
      - `signoff-l3`_
+   * - signoff-rtl
+     - 8c1f5be
+     - ``signoff run --only rtl`` on route-l3 with the ``[[retimed]]`` entry: passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff-l3`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.

@@ -57,7 +57,11 @@ and not its second. The check paired them by name. The equivalence check of the 
 netlist against the synthesized one passed, and the bench passed on both netlists from
 four starts (gatesim), so the netlist behaves as the RTL on every run. The configuration
 now lists these registers under ``[[retimed]]``, which leaves what they feed to the
-random runs; a run of the rtl check alone followed (see the run table).
+random runs. The rtl check alone then passed (run signoff-rtl, commit 8c1f5be)::
+
+   PASS  rtl          7 of 7 items passed, 369 s
+     note: not a full proof: 2 of 30386 compare points rest on 20000 random cycles
+     (u_packet.parse_word_q[27], u_packet.grant_err_q[2])
 
 electrical::
 
