@@ -54,9 +54,20 @@ Closed:
 - The flow from RTL to GDS on the designed floorplan, with the clock tree within its caps
   and timing met in both modes at both corners.
 
-Open (each is a row of `signoff/pending`):
+Open:
 
-SIGNOFF_OPEN
+- Electrical: 14 SE pins of one `scan_en` net are over the 320 ps slew limit at FF, and
+  14 scan ports have no buffer of their own (chains are stitched after the ports are
+  buffered). Both wait for an ECO on the routed database (rows in `signoff/pending`).
+- `make signoff` has not yet run whole from a clean checkout: the routed database was
+  built stage by stage, and the flow SDC changed between its clock tree and its routing
+  (`runs/route-l3.rst`).
+- At three lanes the floorplan script puts the reference memory fourth of nine, not in
+  the middle, and packs the memory row from the west edge over 75% of the width.
+- The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
+  core chains (617 to 618), so it sets the shift length.
+- One mutant survives outside what the specification defines (`rpt_data` while
+  `rpt_valid` is low) and one is equivalent (`runs/mutants-l3.rst`).
 
 ## Using the repository
 
