@@ -51,7 +51,7 @@ test ci: generated model-test bench-lanes4 xcheck signoff-ci mutants early
 # Every part runs, and the target fails at the end if any of them failed.
 signoff:
 	@failed=""; \
-	$(MAKE) flow-clean && $(MAKE) final || failed="$$failed final"; \
+	$(MAKE) flow-clean && $(MAKE) final && $(MAKE) eco-fix || failed="$$failed final"; \
 	$(MAKE) views || failed="$$failed views"; \
 	signoff run $(CONFIG) -j 8 --out build/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-VIEWS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB     ?= $(FLOW_RESULTS)/7_eco.odb
+VIEWS_GDS     ?= $(FLOW_RESULTS)/7_eco.gds
 VIEWS_SDC     ?= constraints/func.sdc
 # A SPEF given here is copied and read in place of extraction.
 VIEWS_SPEF    ?=
@@ -106,7 +106,7 @@ views-check-netlist $(addprefix views-check-,$(VIEWS_CORNERS)): views-check-%:
 # OWN CHECKS
 # The project's checks that signoff does not make, run one after another on the
 # final database. Each keeps its log under OWN_DIR.
-OWN_ODB       ?= $(FLOW_RESULTS)/6_final.odb
+OWN_ODB       ?= $(FLOW_RESULTS)/7_eco.odb
 # The flow's 6_final.spef is written before its last database step, so the
 # checks read the parasitics that make views extracted from the final database.
 OWN_SPEF      ?= $(VIEWS_DIR)/crimper_bpp_ss.spef

@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -C $(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final eco ci-place flow-clean
+.PHONY: synth floorplan place cts grt route final eco eco-fix eco-fix-gds ci-place flow-clean
 
 synth:
 	$(ORFS) synth
@@ -45,6 +45,26 @@ final:
 # Changes to the final database that need no new routing.
 eco:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+# Scan port buffers and the scan enable split, rerouted from 6_final into
+# 7_eco.* beside the final results. The GDS merge is the flow's own, on the
+# new DEF.
+ECO_GDS_CELLS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+eco-fix:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco
+	$(MAKE) --no-print-directory eco-fix-gds
+
+eco-fix-gds:
+	KLAYOUT_CMD=$${KLAYOUT_CMD:-klayout} GDS_ALLOW_EMPTY="fakeram.*" $(FLOW_HOME)/scripts/klayout.sh -zz \
+		-rd design_name=crimper_bpp \
+		-rd in_def=$(FLOW_RESULTS)/7_eco.def \
+		-rd in_files="$(ECO_GDS_CELLS)" \
+		-rd seal_file="" \
+		-rd out_file=$(FLOW_RESULTS)/7_eco.gds \
+		-rd tech_file=$(FLOW_WORK)/objects/asap7/crimper_bpp/base/klayout.lyt \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_WORK)/logs/asap7/crimper_bpp/base/7_eco_merge.log
 
 # CI stops after global placement: the scan chains are stitched there.
 ci-place:

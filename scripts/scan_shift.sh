@@ -2,7 +2,7 @@
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
-ODB=build/flow/results/asap7/crimper_bpp/base/6_final.odb
+ODB=build/flow/results/asap7/crimper_bpp/base/7_eco.odb
 WORK=build/scan/run
 NETLIST=""
 TIME_LIMIT=1800

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/crimper_bpp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/crimper_bpp/base/6_final.odb"
-gds = "build/flow/results/asap7/crimper_bpp/base/6_final.gds"
+odb = "build/flow/results/asap7/crimper_bpp/base/7_eco.odb"
+gds = "build/flow/results/asap7/crimper_bpp/base/7_eco.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,179 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set step_start [clock seconds]
+proc step_done { name } {
+  puts "ECO step $name: [expr { [clock seconds] - $::step_start }] s"
+  set ::step_start [clock seconds]
+}
+
+# INCREMENTAL ROUTING SETUP
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+set touched_nets {}
+set new_cells {}
+proc buffer_inst { buffer } {
+  if { [catch { get_full_name $buffer } name] } {
+    set name [$buffer getName]
+  }
+  return [[ord::get_db_block] findInst $name]
+}
+
+# SCAN PORT BUFFERS
+# After stitching, a chain's last flop drives its scan_out port and its own
+# functional loads on one net. Every port net that reaches logic gets a buffer
+# of its own placed at the port.
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if { ![string match scan_in* $port] && ![string match scan_out* $port] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [llength [$net getBTerms]] == 1 } {
+    set load [[lindex $iterms 0] getInst]
+    if { [string match BUF* [[$load getMaster] getName]] } {
+      continue
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set x [expr { min(max($x, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu) / double($dbu) }]
+  set y [expr { min(max($y, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu) }]
+  set base [string map {[ _ ] ""} $port]
+  lappend touched_nets [$net getName]
+  set buffer [insert_buffer -load_pins [get_ports $port] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name ${base}_port_buffer -net_name ${base}_port]
+  lappend new_cells [buffer_inst $buffer]
+  puts "Port buffer [[buffer_inst $buffer] getName] on $port (net [$net getName])"
+}
+step_done port_buffers
+
+# SCAN ENABLE SPLIT
+# One scan enable net carries 66 SE pins and misses the slew limit at the fast
+# corner. Its loads are split by location into four groups, each behind a
+# buffer at the group's centre.
+set probe [[$block findInst {u_sequencer.rmem_addr\[6\]}] findITerm SE]
+set se_net [$probe getNet]
+set se_name [$se_net getName]
+set se_loads {}
+foreach iterm [$se_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    lappend se_loads [list [$box xMin] [$box yMin] "[$inst getName]/[[$iterm getMTerm] getName]"]
+  } else {
+    set se_driver [[$iterm getInst] getMaster]
+  }
+}
+puts "Scan enable net $se_name: [llength $se_loads] loads, driver [$se_driver getName]"
+if { [llength $se_loads] < 60 } {
+  error "scan enable net $se_name has [llength $se_loads] loads"
+}
+lappend touched_nets $se_name
+set se_pins {}
+foreach pin [get_pins -of_objects [get_nets $se_name]] {
+  dict set se_pins [string map {\\ ""} [get_full_name $pin]] $pin
+}
+
+set by_x [lsort -integer -index 0 $se_loads]
+set half [expr { [llength $by_x] / 2 }]
+set groups {}
+foreach column [list [lrange $by_x 0 [expr { $half - 1 }]] [lrange $by_x $half end]] {
+  set by_y [lsort -integer -index 1 $column]
+  set quarter [expr { [llength $by_y] / 2 }]
+  lappend groups [lrange $by_y 0 [expr { $quarter - 1 }]] [lrange $by_y $quarter end]
+}
+set index 0
+foreach group $groups {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach load $group {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+    lappend pins [dict get $se_pins [string map {\\ ""} [lindex $load 2]]]
+  }
+  set x [expr { $sum_x / double([llength $group]) / $dbu }]
+  set y [expr { $sum_y / double([llength $group]) / $dbu }]
+  set buffer [insert_buffer -net [get_nets $se_name] -load_pins $pins \
+    -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] \
+    -buffer_name scan_enable_split_$index -net_name scan_enable_split_$index]
+  lappend new_cells [buffer_inst $buffer]
+  puts "Scan enable buffer [[buffer_inst $buffer] getName]: [llength $group] loads at $x $y"
+  incr index
+}
+step_done scan_enable_split
+
+# LEGALIZATION
+# Only the new buffers may move. Every other cell keeps its place and its
+# original status.
+set status {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $new_cells $inst] < 0 } {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $status $name] } {
+    $inst setPlacementStatus [dict get $status $name]
+  }
+}
+check_placement -verbose
+global_connect
+step_done legalization
+
+# ROUTING
+foreach cell $new_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      lappend touched_nets [$net getName]
+    }
+  }
+}
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets rerouted: [lsort -unique $touched_nets]"
+global_route -end_incremental
+step_done global_route
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 {*}$route_args
+step_done detailed_route
+
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+if { ![design_is_routed] } {
+  error "Design has unrouted nets."
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+step_done fill
+
+# OUTPUTS
+orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
+write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+write_def $::env(RESULTS_DIR)/7_eco.def
+step_done outputs
