@@ -118,6 +118,16 @@ without macros. A run that decided something has a record beside this file.
      -
      -
      - `signoff-l3`_
+   * - eco-l3
+     - 591aad0
+     - ECO on route-l3: scan port buffers, scan_en split, rerouted (``7_eco``)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `eco-l3`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -128,6 +138,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _synth-l3: synth-l3.rst
 .. _route-l3: route-l3.rst
 .. _signoff-l3: signoff-l3.rst
+.. _eco-l3: eco-l3.rst
 
 RTL freeze
 ----------
