@@ -128,6 +128,16 @@ without macros. A run that decided something has a record beside this file.
      - 0
      -
      - `eco-l3`_
+   * - signoff-l3-eco
+     - 591aad0
+     - whole sign-off run on eco-l3: SIGNOFF PASS
+     - +40.7 (SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 beyond stock
+     - 12,784 (58.5%)
+     - `signoff-l3-eco`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -139,6 +149,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _route-l3: route-l3.rst
 .. _signoff-l3: signoff-l3.rst
 .. _eco-l3: eco-l3.rst
+.. _signoff-l3-eco: signoff-l3-eco.rst
 
 RTL freeze
 ----------

@@ -13,32 +13,38 @@ The routed run `route-l3` (commit 7463c30): the memory row along the south edge,
 in green, yellow and cyan, reduction red, solver dark green, packet unit and FIFOs blue,
 capture and memory read registers purple.
 
-**Status: not signed off.** The design is routed to GDS at three lanes and the whole
-sign-off run has been made; the items that it failed are listed in `signoff/pending` and
-below. RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size and
-a core of 181.548 x 151.470 um (`runs/runs.rst`).
+**Status: SIGNOFF PASS on the routed database, not yet signed off.** The sign-off run
+`signoff-l3-eco` on the routed and ECO'd three-lane database gives SIGNOFF PASS (28
+checks pass; frozen, antenna, rebuilt, levels, faults and record have nothing to judge),
+and the project's own checks pass on the same database. The project counts the block as
+signed off only when `make signoff` gives that from a clean checkout, and that database
+was built stage by stage (see Open). RTL freeze is at commit bfcf8be, with 11,668 um2 of
+standard cells at scan size and a core of 181.548 x 151.470 um (`runs/runs.rst`).
 
 ## Targets and results
 
-Figures are from the sign-off run `signoff-l3` on the routed database of `route-l3`
-unless the row names another run. Memory paths rest on the kit's typical-only
-`fakeram7_256x32` timing view, derated by 10%, so they are estimates.
+Figures are from `signoff-l3-eco` (commit 591aad0, database `7_eco` of run `eco-l3`)
+and from `make own-checks` on the same database, unless the row names another run. Memory
+paths and power rest on the kit's typical-only `fakeram7_256x32` views (timing derated by
+10%), so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS, OCV 5%, 30 ps uncertainty | setup slack >= 0 in func and shift | met (slack check, 42 of 42 items) | `signoff-l3` |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | met (slack check) | `signoff-l3` |
-| accumulator loop slack, each corner | reported on its own | setup +222.8 ps at SS; hold +63.3 ps at SS, +27.5 ps at FF | `route-l3` |
-| core clock insertion delay | at most 350 ps at SS and FF | 316.8 ps at SS, 193.1 ps at FF | `route-l3` |
-| core clock skew over every sink | at most 80 ps at SS and FF | 71.9 ps at SS, 45.8 ps at FF | `route-l3` |
-| SLVT share | at most 25% of cells | 10.5% | `route-l3` |
-| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles | bench `test=workload` |
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +40.7 ps at SS, +160.4 at TT, +222.7 at FF; shift +177.5 at SS | `signoff-l3-eco` |
+| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +39.6 ps at SS, +3.9 ps at FF | `signoff-l3-eco` |
+| accumulator loop, reported on its own | | setup +222.8 ps at SS, +548.9 at FF; hold +63.3 at SS, +27.5 at FF | own checks |
+| lane products and lane fan-in | | setup +326.8 and +207.5 ps at SS; hold +23.6 and +17.6 ps at FF | own checks |
+| core clock insertion delay, every sink | at most 350 ps at SS and FF | 311.8 ps at SS, 188.1 ps at FF | own checks |
+| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF | 70.6 ps at SS, 44.6 ps at FF | own checks |
+| SLVT share | at most 25% of cells | 10.5% | own checks |
+| static IR drop per rail at SS | at most 3% | 1.14% (7.2 mV) at 61.5 mW, of which 38.9 mW memories | `signoff-l3-eco` |
+| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | `signoff-l3-eco` bench |
 | lanes | 3 or 4, nearest 53,000 cells | 3 (83,852 synthesized cells; 102,044 at four) | `synth-l3`, `synth-l4` |
-| starting utilization | 54% | 53.9% at floorplan, 58% routed | `synth-l3`, `route-l3` |
-| slew, capacitance, port buffers | Liberty and SDC limits | 14 SE pins over 320 ps at FF; 14 scan ports without a buffer | `signoff-l3` |
-| static IR drop per rail at SS | at most 3% | 1.14% (7.2 mV), at 61.5 mW of which 38.9 mW are the memories | `signoff-l3` |
-| DRC, LVS | no class of error beyond a stock block's | both pass (the DRC deck ran on 61 of 304 windows) | `signoff-l3` |
-| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 99.8% and 99.9%; 29 of 30 and 19 of 20 | `signoff-l3` |
+| utilization | start at 54% | 53.9% at floorplan; 58.5% routed | `synth-l3`, `signoff-l3-eco` |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | `signoff-l3-eco` |
+| DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 61 of 304 windows) | `signoff-l3-eco` |
+| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; 9,948 of 9,952 flops; shift simulation passes | own checks |
+| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 99.8% and 99.9%; 29 of 30 and 19 of 20 | `signoff-l3-eco` |
 
 ## What is closed and what is open
 
@@ -51,23 +57,24 @@ Closed:
 - Self-checking testbench with ten runs, passing at three lanes and on a four-lane copy;
   the four-state reset simulation and the scan shift simulation.
 - Constraints by mode, with a written reason for every exception.
-- The flow from RTL to GDS on the designed floorplan, with the clock tree within its caps
-  and timing met in both modes at both corners.
+- The flow from RTL to GDS on the designed floorplan, the ECO stage, the hand-off views
+  (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and a whole
+  sign-off run that passes.
 
 Open:
 
-- Electrical: 14 SE pins of one `scan_en` net are over the 320 ps slew limit at FF, and
-  14 scan ports have no buffer of their own (chains are stitched after the ports are
-  buffered). Both wait for an ECO on the routed database (rows in `signoff/pending`).
-- `make signoff` has not yet run whole from a clean checkout: the routed database was
-  built stage by stage, and the flow SDC changed between its clock tree and its routing
-  (`runs/route-l3.rst`).
+- `make signoff` has not yet run whole from a clean checkout. The signed-off database was
+  built stage by stage, with the flow SDC corrected between its clock tree and its routing
+  (`runs/route-l3.rst`), so a clean rebuild (about 2.5 hours) must still show the same
+  result.
 - At three lanes the floorplan script puts the reference memory fourth of nine, not in
   the middle, and packs the memory row from the west edge over 75% of the width.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
 - One mutant survives outside what the specification defines (`rpt_data` while
   `rpt_valid` is low) and one is equivalent (`runs/mutants-l3.rst`).
+- The handed-off SDC sources the sign-off command's `sdc.tcl` for `at_mean_arrival`, and
+  the Liberty views cover functional mode only.
 
 ## Using the repository
 
