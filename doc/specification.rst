@@ -917,8 +917,14 @@ buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``).
 
 * The tree builder would give the memories a macro tree of their own, clocked well ahead
   of the registers around them. Their clock pins are therefore taken off the net before
-  the tree is built, and afterwards each memory joins the leaf net of its wrapper's
-  read-enable flop, so that it sees the arrival of the registers beside it.
+  the tree is built, and afterwards each memory gets a leaf buffer of its own on the
+  registers' tree.
+* The builder balances gated against free branches coarsely, so the gates are shaped
+  first: nested gates are flattened (the inner gate takes its parent's clock and both
+  enables), and every gate is cloned by location until each copy drives at most 24
+  sinks within 20 um. The copies are the builder's leaves. The ungated flops are grouped
+  under leaf buffers of their own, a BUFx16f drives each clock pin, and leaf groups that
+  arrive more than 70 ps ahead of the latest sink get a trim buffer.
 * Clock wires are estimated on M5 (19 ohm/um instead of the platform's 51 ohm/um).
 * The insertion delay is held to 350 ps and the skew to 80 ps over every sink, memories
   included, at SS and at FF. With that skew every register, and so every port register,
