@@ -129,7 +129,9 @@ Handshakes
   by one, during capture or not. While ``core_rst_n`` is low the bus is ignored.
 * ``fab_in_ready`` may fall at any time. It is low while the input FIFO is full, from a
   reset until the flush is done, and while the parser holds a REFLOAD and the FIFO has
-  filled behind it.
+  filled behind it. If the FIFO is empty when a held REFLOAD's header arrives, the header
+  and 17 more words are taken before ``fab_in_ready`` stays low (one in the parser's word
+  register and 16 in the FIFO).
 
 Programmable values
 -------------------

@@ -415,7 +415,9 @@ REFLOAD. The parser holds a REFLOAD at its header, taking no payload word, while
 armed or a burst is between its capture start and its last solver update. Packets behind
 it wait in the input FIFO, so no capture can start during a load, and ``fab_in_ready``
 falls once the FIFO is full. A REFLOAD therefore never changes the reference of a burst
-in progress.
+in progress. With the FIFO empty when the header arrives, ``fab_in`` accepts the header
+and 17 more words before ``fab_in_ready`` stays low, since the first payload word waits in
+the parser's word register and 16 fill the FIFO.
 
 Passes of a captured burst start when its capture is complete and the previous report has
 been accepted whole. Capture of the next burst may go on meanwhile.

@@ -1292,13 +1292,27 @@ module crimper_bpp_tb;
   task automatic test_refload();
     longint start;
     longint words;
+    longint held;
     start_up(R_MAIN);
 
     // REFLOAD and CONFIG behind an armed grant wait for its burst
     void'(burst(8'h90, C_D0, 1500));
     words = fab_in_words;
+    wait_fab_idle();
+    tick(50);
+
+    // The parser decodes the header and loads the first payload word into its word register,
+    // so 16 more words fill the empty FIFO. Ready may fall and rise while the pointers cross,
+    // so the count is read once it has settled.
+    held = fab_in_words;
     refload(8'h00, R_ALT, 256);
     config_case(C_RL_ALT);
+    tick(100);
+    repeat (100) @(fab_tick);
+    info($sformatf("%0d words taken up to a held REFLOAD", fab_in_words - held));
+    if (fab_in_words - held != 18)
+      fail($sformatf("%0d words taken up to a held REFLOAD with the FIFO empty, expected 18 (its header and 17 more)",
+                     fab_in_words - held));
     wait_state(8'h90, ST_CAPTURED, 5000);
     if (fab_in_words - words > 64) fail($sformatf("%0d words taken behind a held REFLOAD", fab_in_words - words));
     wait_reported(8'h90);
