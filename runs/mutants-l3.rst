@@ -35,9 +35,46 @@ Mutants that survived an earlier four-lane draw, and their outcome:
   t_e gains 4m, and the sum of m over a round is zero, so the accumulators after each
   pass are unchanged. A copy with the change in every lane passed all ten runs.
 
-A draw with ``--seed 2`` caught 28 of 30 and 20 of 20. One survivor there leaves the input
-FIFO one word short (15 of 16). It would show only as an exact count of words taken
-behind a held REFLOAD, which the interface notes do not state, so no test was added.
+A draw with ``--seed 2`` caught 28 of 30 and 20 of 20. One survivor there left the input
+FIFO one word short (15 of 16). The refload run then only bounded the words taken behind
+a held REFLOAD at 64. Since commit f7eb89e it requires exactly the header and 17 more
+words with the FIFO empty (one in the parser's word register, 16 in the FIFO), a count
+that the specification and the interface notes now state. Two hand-made copies fail it
+with 17 words: one whose fabric input port asks for one more word of room, and one whose
+FIFO reports one word less of free space::
+
+   FAIL test=refload ... ERROR [1012.370 ns, core cycle 1012] 17 words taken up to a held
+   REFLOAD with the FIFO empty, expected 18 (its header and 17 more)
+
+Draws on commit f7eb89e
+-----------------------
+
+``signoff run --only mutants`` (``-j 3``) on commit f7eb89e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - default seed
+     - 29 of 30 caught
+     - 19 of 20
+     - the two above (divider count, ``cfo_q`` load), unchanged
+   * - ``--seed 2``
+     - 29 of 30 caught (3 more proved equivalent)
+     - 20 of 20
+     - ``bpp_sequencer``, ``!last_pass`` stuck at 1 in ``job_start``
+
+The seed-2 draw is not the one of the earlier run, so the FIFO mutant is not drawn again,
+and the hand-made copies above stand for it. The new survivor is equivalent. It starts one
+extra step job when the last pass's solver update is done. The job writes ``step_next``
+of the three lanes within four cycles, and ``step_next`` is read only at the first sample
+of a pass. The next pass can come only from a new burst, whose ``begin_burst`` waits for
+``report_start`` and the report that follows it (more than four cycles) and starts its
+own job, which writes ``step_next`` again before any lane reads it. No test can see the
+difference, so none was added.
 
 Coverage on the same run: 99.8% of lines and 99.9% of branches. Two ``default:`` items of
 enumerated state machines are excluded with their reasons in the sign-off configuration.
