@@ -11,6 +11,71 @@ proc step_done { name } {
   set ::step_start [clock seconds]
 }
 
+# SCAN ENABLE SLEW
+# A scan enable net whose SE loads spread over a wide area can miss the slew
+# limit at the fast corner once routed. Every net that drives SE pins and
+# reaches 85% of the limit at either corner is split by location into groups
+# of at most 24 loads, each behind a buffer at its centre. The margin covers
+# the difference between this extraction and the sign-off one.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_final_eco.spef
+read_spef $::env(OBJECTS_DIR)/6_final_eco.spef
+set slew_limit [sta::max_slew_check_limit]
+if { ![string is double -strict $slew_limit] || $slew_limit <= 0 } {
+  error "no slew limit: $slew_limit"
+}
+set slew_bound [expr { 0.85 * $slew_limit }]
+puts "Slew limit $slew_limit, split bound $slew_bound"
+
+set se_nets {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+    dict set se_nets [[$iterm getNet] getName] 1
+  }
+}
+puts "Scan enable nets: [dict size $se_nets]"
+if { [dict size $se_nets] == 0 } {
+  error "no net drives an SE pin"
+}
+
+proc split_by_location { loads size } {
+  if { [llength $loads] <= $size } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set span_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set span_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $span_x >= $span_y ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_location [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+set split_nets {}
+foreach se_name [lsort [dict keys $se_nets]] {
+  set worst 0.0
+  set inputs 0
+  foreach iterm [[$block findNet $se_name] getITerms] {
+    incr inputs [$iterm isInputSignal]
+  }
+  set pins [get_pins -of_objects [get_nets -quiet $se_name] -filter "direction == input"]
+  if { [llength $pins] != $inputs } {
+    error "net $se_name: [llength $pins] input pins in timing, $inputs in the database"
+  }
+  foreach pin $pins {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  if { $worst > $slew_bound } {
+    lappend split_nets $se_name $worst
+  }
+}
+puts "Scan enable nets over the bound: [expr { [llength $split_nets] / 2 }]"
+step_done scan_enable_slew
+
 # INCREMENTAL ROUTING SETUP
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
@@ -56,59 +121,45 @@ foreach bterm [$block getBTerms] {
 step_done port_buffers
 
 # SCAN ENABLE SPLIT
-# One scan enable net carries 66 SE pins and misses the slew limit at the fast
-# corner. Its loads are split by location into four groups, each behind a
-# buffer at the group's centre.
-set probe [[$block findInst {u_sequencer.rmem_addr\[6\]}] findITerm SE]
-set se_net [$probe getNet]
-set se_name [$se_net getName]
-set se_loads {}
-foreach iterm [$se_net getITerms] {
-  if { [$iterm isInputSignal] } {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    lappend se_loads [list [$box xMin] [$box yMin] "[$inst getName]/[[$iterm getMTerm] getName]"]
-  } else {
-    set se_driver [[$iterm getInst] getMaster]
+set split_count 0
+foreach {se_name worst} $split_nets {
+  set se_net [$block findNet $se_name]
+  set se_loads {}
+  set se_pins {}
+  foreach iterm [$se_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend se_loads [list [$box xMin] [$box yMin] $name]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_nets $se_name]] {
+    dict set se_pins [string map {\\ ""} [get_full_name $pin]] $pin
+  }
+  set groups [split_by_location $se_loads 24]
+  puts "Scan enable net $se_name: worst slew [format %.1f $worst], [llength $se_loads] loads in [llength $groups] groups"
+  lappend touched_nets $se_name
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+      lappend pins [dict get $se_pins [string map {\\ ""} [lindex $load 2]]]
+    }
+    set x [expr { $sum_x / double([llength $group]) / $dbu }]
+    set y [expr { $sum_y / double([llength $group]) / $dbu }]
+    set buffer [insert_buffer -net [get_nets $se_name] -load_pins $pins \
+      -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] \
+      -buffer_name scan_enable_split_$split_count -net_name scan_enable_split_$split_count]
+    lappend new_cells [buffer_inst $buffer]
+    puts "Scan enable buffer [[buffer_inst $buffer] getName]: [llength $group] loads at $x $y"
+    incr split_count
   }
 }
-puts "Scan enable net $se_name: [llength $se_loads] loads, driver [$se_driver getName]"
-if { [llength $se_loads] < 60 } {
-  error "scan enable net $se_name has [llength $se_loads] loads"
-}
-lappend touched_nets $se_name
-set se_pins {}
-foreach pin [get_pins -of_objects [get_nets $se_name]] {
-  dict set se_pins [string map {\\ ""} [get_full_name $pin]] $pin
-}
-
-set by_x [lsort -integer -index 0 $se_loads]
-set half [expr { [llength $by_x] / 2 }]
-set groups {}
-foreach column [list [lrange $by_x 0 [expr { $half - 1 }]] [lrange $by_x $half end]] {
-  set by_y [lsort -integer -index 1 $column]
-  set quarter [expr { [llength $by_y] / 2 }]
-  lappend groups [lrange $by_y 0 [expr { $quarter - 1 }]] [lrange $by_y $quarter end]
-}
-set index 0
-foreach group $groups {
-  set sum_x 0
-  set sum_y 0
-  set pins {}
-  foreach load $group {
-    incr sum_x [lindex $load 0]
-    incr sum_y [lindex $load 1]
-    lappend pins [dict get $se_pins [string map {\\ ""} [lindex $load 2]]]
-  }
-  set x [expr { $sum_x / double([llength $group]) / $dbu }]
-  set y [expr { $sum_y / double([llength $group]) / $dbu }]
-  set buffer [insert_buffer -net [get_nets $se_name] -load_pins $pins \
-    -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] \
-    -buffer_name scan_enable_split_$index -net_name scan_enable_split_$index]
-  lappend new_cells [buffer_inst $buffer]
-  puts "Scan enable buffer [[buffer_inst $buffer] getName]: [llength $group] loads at $x $y"
-  incr index
-}
+puts "Scan enable buffers: $split_count"
 step_done scan_enable_split
 
 # LEGALIZATION
