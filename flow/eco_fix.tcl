@@ -16,11 +16,12 @@ proc step_done { name } {
 # limit at the fast corner once routed. Every net that drives SE pins and
 # reaches 85% of the limit at either corner is split by location into groups
 # of at most 24 loads, each behind a buffer at its centre. The margin covers
-# the difference between this extraction and the sign-off one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_final_eco.spef
-read_spef $::env(OBJECTS_DIR)/6_final_eco.spef
+# the difference between the flow's extraction and the sign-off one. The
+# flow's SPEF is read, because extracting in this session reorders the
+# database's wires and the router then takes every net as broken.
+source $::env(PROJECT_DIR)/scripts/timing_session.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set unannotated [unannotated_loaded_drivers]
 set slew_limit [sta::max_slew_check_limit]
 if { ![string is double -strict $slew_limit] || $slew_limit <= 0 } {
   error "no slew limit: $slew_limit"
@@ -38,6 +39,12 @@ foreach inst [$block getInsts] {
 puts "Scan enable nets: [dict size $se_nets]"
 if { [dict size $se_nets] == 0 } {
   error "no net drives an SE pin"
+}
+foreach driver $unannotated {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+  if { [llength $net] && [dict exists $se_nets [get_full_name $net]] } {
+    error "scan enable net [get_full_name $net] has no parasitics in 6_final.spef"
+  }
 }
 
 proc split_by_location { loads size } {
