@@ -138,6 +138,17 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock
      - 12,784 (58.5%)
      - `signoff-l3-eco`_
+   * - clean-l3
+     - 3188052, f29cfc7
+     - ``make signoff`` in a clean clone to 6_final; ECO, views, whole sign-off and own
+       checks at f29cfc7; ``--record`` run: SIGNOFF PASS
+     - +34.5 (SS)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 beyond stock
+     - 12,787 (58.5%)
+     - `clean-l3`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -150,6 +161,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _signoff-l3: signoff-l3.rst
 .. _eco-l3: eco-l3.rst
 .. _signoff-l3-eco: signoff-l3-eco.rst
+.. _clean-l3: clean-l3.rst
 
 RTL freeze
 ----------
