@@ -122,8 +122,8 @@ under an exception. A whole run with ``--record`` on the same database (24 min a
    SIGNOFF PASS crimper_bpp: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
    levels, faults, record
 
-The lock check had nothing to compare because the clone sits outside the project's
-folder tree. It passes in the project's own checkout (``make ci``).
+The lock check had nothing to compare from the clone's folder. Run on its own in the
+working checkout at commit 031e85f it passes (2 of 2 items).
 
 .. list-table::
    :header-rows: 1
