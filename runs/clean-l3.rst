@@ -173,8 +173,13 @@ working checkout at commit 031e85f it passes (2 of 2 items).
 
 The shift-mode setup slack fell from +177.5 to +48.5 ps. Its worst path now runs from
 ``core_rst_n`` to a lane clock gate's enable
-(``g_lane[2].u_lane.u_clock_gate.u_icg_clone59/ENA``). The path itself was not read for
-this record.
+(``g_lane[2].u_lane.u_clock_gate.u_icg_clone59/ENA``) under the 0.8 ns bound on the
+reset input. Read again in OpenROAD with the shift SDC and the SS parasitics of
+``make views``, it carries 678 ps, 126 ps of it in one long net::
+
+       9   12.0   49.3  125.8  616.0 v load_slew6380/Y (BUFx3_ASAP7_75t_L)
+                  58.9   11.3  678.1 v g_lane[2].u_lane.u_clock_gate.u_icg_clone59/ENA
+                               47.7   slack (MET)
 
 The own checks all passed: clock report, critical slack, report cycles (3,283 of 3,422),
 SLVT share, scan shift through the 16 chains (315 s), the four-state reset simulation and
