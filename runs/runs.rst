@@ -149,6 +149,17 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock
      - 12,787 (58.5%)
      - `clean-l3`_
+   * - clean-l3b
+     - f29cfc7, 031e85f
+     - ``make signoff`` in a clean clone; restarted at detailed routing after the machine
+       ran out of memory; whole sign-off: SIGNOFF PASS
+     - +32.7 (SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 beyond stock
+     - 12,787 (58.5%)
+     - `clean-l3b`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -162,6 +173,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _eco-l3: eco-l3.rst
 .. _signoff-l3-eco: signoff-l3-eco.rst
 .. _clean-l3: clean-l3.rst
+.. _clean-l3b: clean-l3b.rst
 
 RTL freeze
 ----------

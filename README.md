@@ -9,45 +9,42 @@ clock, three processing lanes and nine `fakeram7_256x32` memories.
 
 ![Routed three-lane design](doc/images/crimper_bpp_final.png)
 
-The routed and ECO'd database of run `clean-l3`: the memory row along the south edge,
+The routed and ECO'd database of run `clean-l3b`: the memory row along the south edge,
 lanes in green, yellow and cyan, reduction red, solver dark green, packet unit and FIFOs
 blue, capture and memory read registers purple.
 
-**Status: SIGNOFF PASS on a clean rebuild.** `make signoff` in a fresh clone built the
-routed database unattended, and after the ECO stage was made to find its nets by
-measurement (commit f29cfc7) the ECO, the hand-off views, the whole sign-off run and
-the project's own checks pass on it (`runs/clean-l3.rst`). The last sign-off run,
-with `--record`, gives SIGNOFF PASS (27 checks pass; lock, frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge there). Those later parts were started by
-hand with the targets of `make signoff`, so one uninterrupted `make signoff` at the
-current commit is still listed as open. RTL freeze is at commit bfcf8be, with 11,668 um2
+**Status: signed off, SIGNOFF PASS from a clean checkout.** `make signoff` in a fresh
+clone of commit f29cfc7 gives SIGNOFF PASS (28 checks pass; lock, frozen, antenna,
+rebuilt, levels and faults have nothing to judge in a clone), and the project's own
+checks pass on the same database (run `clean-l3b`). Its detailed routing was killed once
+when the machine ran out of memory, and the rest of the recipe was started again in the
+same checkout (`runs/clean-l3b.rst`). RTL freeze is at commit bfcf8be, with 11,668 um2
 of standard cells at scan size and a core of 181.548 x 151.470 um (`runs/runs.rst`).
 
 ## Targets and results
 
-Figures are from run `clean-l3` (flow of commit 3188052 to `6_final`, ECO and later parts
-at f29cfc7, recorded figures in `runs/signoff.csv` at 031e85f) and from `make own-checks`
-on the same database, unless the row names another run. Memory paths and power rest on
-the kit's typical-only `fakeram7_256x32` views (timing derated by 10%), so those figures
-are estimates.
+Figures are from run `clean-l3b` (`make signoff` at commit f29cfc7, recorded figures of
+031e85f) and from `make own-checks` on the same database, unless the row names another
+run. Memory paths and power rest on the kit's typical-only `fakeram7_256x32` views
+(timing derated by 10%), so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +34.5 ps at SS, +156.2 at TT, +219.7 at FF; shift +48.5 at SS | `clean-l3` |
-| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +36.6 ps at SS, +5.9 ps at FF | `clean-l3` |
-| accumulator loop, reported on its own | | setup +216.2 ps at SS, +545.9 at FF; hold +62.6 at SS, +27.1 at FF | own checks |
-| lane products and lane fan-in | | setup +288.0 and +201.2 ps at SS; hold +30.2 and +17.2 ps at FF | own checks |
-| core clock insertion delay, every sink | at most 350 ps at SS and FF | 328.7 ps at SS, 203.8 ps at FF | own checks |
-| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF | 73.1 ps at SS, 51.1 ps at FF | own checks |
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +32.7 ps at SS, +155.2 at TT, +219.9 at FF; shift +43.6 at SS | `clean-l3b` |
+| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +34.9 ps at SS, +6.1 ps at FF | `clean-l3b` |
+| accumulator loop, reported on its own | | setup +213.9 ps at SS, +543.0 at FF; hold +62.3 at SS, +27.0 at FF | own checks |
+| lane products and lane fan-in | | setup +289.0 and +200.1 ps at SS; hold +28.3 and +18.5 ps at FF | own checks |
+| core clock insertion delay, every sink | at most 350 ps at SS and FF | 331.5 ps at SS, 206.1 ps at FF | own checks |
+| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF | 75.8 ps at SS, 53.7 ps at FF | own checks |
 | SLVT share | at most 25% of cells | 10.2% | own checks |
-| static IR drop per rail at SS | at most 3% | 1.09% (6.9 mV) at 61.9 mW, of which 38.9 mW memories | `clean-l3` |
-| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | `clean-l3` bench |
-| lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four) | `clean-l3`, `synth-l4` |
-| utilization | start at 54% | 53.9% at floorplan; 58.5% routed | `synth-l3`, `clean-l3` |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass | `clean-l3` |
-| DRC, LVS | no class of error beyond a stock block's | both pass | `clean-l3` |
-| scan | 16 chains, every flop but the reset synchronizers | 16 chains; 9,948 of 9,952 flops; shift simulation passes | own checks |
-| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 | `clean-l3` |
+| static IR drop per rail at SS | at most 3% | 1.09% (6.9 mV) at 61.9 mW, of which 38.9 mW memories | `clean-l3b` |
+| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | `clean-l3b` bench |
+| lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four) | `clean-l3b`, `synth-l4` |
+| utilization | start at 54% | 53.9% at floorplan; 58.5% routed | `synth-l3`, `clean-l3b` |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | `clean-l3b` |
+| DRC, LVS | no class of error beyond a stock block's | both pass | `clean-l3b` |
+| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; 9,948 of 9,952 flops; shift simulation passes | own checks |
+| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 | `clean-l3b` |
 
 ## What is closed and what is open
 
@@ -63,15 +60,15 @@ Closed:
 - The flow from RTL to GDS on the designed floorplan, the ECO stage (scan port buffers,
   and scan enable nets split where their measured slew passes 85% of the limit), the
   hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
-  and a whole sign-off run that passes on a clean rebuild (`clean-l3`).
+  and `make signoff` from a clean checkout with SIGNOFF PASS (`clean-l3b`).
 
 Open:
 
-- One uninterrupted `make signoff` at the current commit. In `clean-l3` it built the
-  routed database from a clean clone and stopped in the ECO stage, which then looked
-  for one fixed net. The ECO, views, sign-off run and own checks were started by hand
-  after the fix. A second clean run at commit f29cfc7 lost its detailed routing to the
-  kernel's out-of-memory killer while another run shared the machine.
+- One `make signoff` that finishes without a restart. In `clean-l3b` the kernel's
+  out-of-memory killer stopped detailed routing while another run shared the machine,
+  and the rest of the recipe was started again by hand (`runs/clean-l3b.rst`).
+- The clock tree has little room: insertion is 18.5 ps and skew 4.2 ps under their caps
+  at SS.
 - At three lanes the floorplan script puts the reference memory fourth of nine, not in
   the middle, and packs the memory row from the west edge over 75% of the width.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
@@ -79,10 +76,11 @@ Open:
 - Mutants: with the default seed one survivor lies outside what the specification
   defines (`rpt_data` while `rpt_valid` is low) and one is equivalent; with `--seed 2`
   one survivor is equivalent (`runs/mutants-l3.rst`).
-- The shift-mode setup slack of the clean rebuild (+48.5 ps) is much lower than that of
-  the earlier database (+177.5 ps). Its worst path is the 0.8 ns bound from `core_rst_n`
-  to a lane clock gate's enable, which carries 678 ps at SS, 126 ps of it in one long
-  net behind a load-slew buffer. It passes, and it has not been improved.
+- The shift-mode setup slack of the clean rebuilds (+43.6 ps in `clean-l3b`, +48.5 ps
+  in `clean-l3`) is much lower than that of the earlier database (+177.5 ps). Its worst
+  path is the 0.8 ns bound from `core_rst_n` to a lane clock gate's enable, which
+  carries 678 ps at SS in `clean-l3`, 126 ps of it in one long net behind a load-slew
+  buffer. It passes, and it has not been improved.
 - The handed-off SDC sources the sign-off command's `sdc.tcl` for `at_mean_arrival`, and
   the Liberty views cover functional mode only.
 
