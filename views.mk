@@ -150,7 +150,7 @@ own-check-vt_mix:
 	$(call own_check,vt_mix,scripts/vt_mix.py $(OWN_ODB))
 
 own-check-critical_slack:
-	$(call own_check,critical_slack,scripts/corner_sessions.py critical_slack --odb $(OWN_ODB) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
+	$(call own_check,critical_slack,scripts/corner_sessions.py critical_slack --corners SS TT FF --odb $(OWN_ODB) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
 	  --threads $(OWN_THREADS) --log-dir $(OWN_DIR)/critical_slack)
 
 # The workload run of the bench that signoff ran on the RTL.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run one of the project's timing reports at SS and FF, one OpenROAD session for each corner."""
+"""Run one of the project's timing reports at SS, TT and FF, one OpenROAD session for each corner."""
 
 import argparse
 import os
@@ -9,7 +9,7 @@ import sys
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 REPORTS = ("clock_report", "critical_slack")
-RESULT = re.compile(r"^RESULT (SS|FF) (PASS|FAIL)$")
+RESULT = re.compile(r"^RESULT (SS|TT|FF) (PASS|FAIL)$")
 
 
 def run_corner(report, corner, args):
@@ -35,10 +35,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", choices=REPORTS)
     parser.add_argument("--odb", required=True, help="placed or routed database")
-    parser.add_argument("--spef", help="parasitics of the routed database (one RC set serves both corners)")
+    parser.add_argument("--spef", help="parasitics of the routed database (one RC set serves every corner)")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "TT", "FF"])
     parser.add_argument("--log-dir", help="folder for each session's whole log")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per session")

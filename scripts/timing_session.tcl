@@ -60,8 +60,8 @@ proc unannotated_loaded_drivers {} {
 
 proc open_corner {} {
   set corner [session_setting TIMING_CORNER]
-  if {$corner ni {SS FF}} {
-    error "TIMING_CORNER must be SS or FF, not $corner"
+  if {$corner ni {SS TT FF}} {
+    error "TIMING_CORNER must be SS, TT or FF, not $corner"
   }
   set database [require_file [session_setting TIMING_ODB]]
   set constraints [require_file [session_setting TIMING_SDC constraints/func.sdc]]
