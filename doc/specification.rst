@@ -671,19 +671,31 @@ Outline
 The outline is derived from the synthesized netlist by ``flow/outline.tcl``. The script
 sums the standard-cell area, with each flop counted at the size of the SDFH twin that
 replaces it after the floorplan, adds the memories and divides by the starting utilization
-of 54%. The core is 1.2 times as wide as it is high. Its width is rounded up to whole
-sites (0.054 um) and its height to whole rows (0.27 um). A margin of 2.16 um (eight rows)
-surrounds the core, so that the M4 pins of memories flush with its south edge land on
-tracks.
+of 54%. The die, which is what integration receives, is 1.2 times as wide as it is high.
+A margin of 2.16 um (eight rows) surrounds the core, so that the M4 pins of memories flush
+with its south edge land on tracks.
+
+* The core height is that of a 1.2:1 core of the needed area, rounded up to whole rows
+  (0.27 um).
+* The die height adds the margin twice, and the die width is 1.2 times the die height.
+* The core width is the die width less the margin twice, rounded to whole sites
+  (0.054 um). The core is then a little wider than 1.2:1 and holds at least the area
+  needed.
 
 The floorplan of run ``synth-l3`` counts 11,668 um2 of standard cells at scan size (9,948
 flops swapped) and 3,160 um2 of memories. Note that the 14,114 um2 of the synthesis
 already contains the memories. This gives:
 
 * core area (11,668 + 3,160) / 0.54 = 27,459 um2
-* width sqrt(1.2 x 27,459) = 181.52 um, rounded up to 3,362 sites, 181.548 um
-* height 181.52 / 1.2 = 151.27 um, rounded up to 561 rows, 151.470 um
-* utilization 53.9%, and a die of 185.868 x 155.790 um
+* core height sqrt(27,459 / 1.2) = 151.27 um, rounded up to 561 rows, 151.470 um
+* die 155.790 um high and 1.2 x 155.790 = 186.948 um wide, 29,125 um2
+* core width 186.948 - 4.320 = 182.628 um, exactly 3,382 sites
+* utilization 53.6% of a core of 27,663 um2
+
+The die area of 29,125 um2 is a sign-off limit. Up to run ``floor-l3`` the script applied
+the ratio to the core, which gave a core of 181.548 x 151.470 um and a die of 185.868 x
+155.790 um (1.193:1). The floorplan check holds the die to 1.2:1 within half a site and to
+the area limit.
 
 The outline is fixed at RTL freeze. From then on ``CORE_AREA`` and ``DIE_AREA`` are given
 in the flow configuration, the script takes them as they are and reports the utilization
@@ -769,10 +781,54 @@ floorplan of run ``synth-l3``:
      - 129.384
 
 A memory is 8.36 x 42 um and takes 155 sites (8.37 um). The row holds three pairs of
-26.784 um and three lone memories of 18.414 um, 135.6 um in all, or 75% of the core
-width. The memories take the lowest 42 um of the 151.5 um core height. A row spread over
-85% of the width was worse on the four-lane trial (run ``place-l4``), with 224 overflowed
-tiles against 35 and 14 ps against 30 ps of setup slack, so the row stays packed.
+26.784 um and three lone memories of 18.414 um, 135.6 um in all, or 74% of the 182.628 um
+core width. The memories take the lowest 42 um of the 151.5 um core height.
+
+The reference word is split into 4-bit slices, one for each lane and slot, by the
+sequencer's multiplexers, and each lane registers its slice (``nco_ref_q``). We placed
+the packed row and a row spread over the whole width, with the reference memory centred
+on the core's centre line and the units on each side evenly spaced, on the 1.2:1 outline
+(run ``floor-l3``, commit 23eb7b3 with the changes of that run). Both are at SS with
+estimated parasitics after detailed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - packed row
+     - spread row, reference centred
+   * - setup WNS, functional constraints (TNS)
+     - +80.4 ps (0)
+     - +90.5 ps (0)
+   * - setup WNS, flow constraints (TNS)
+     - +51.1 ps (0)
+     - +73.9 ps (0)
+   * - wirelength (HPWL)
+     - 310,137 um
+     - 321,404 um
+   * - overflowed tiles in the placer's routability estimate
+     - 95 (0.11%)
+     - 187 (0.21%)
+   * - mean congestion of the worst 0.5% of tiles
+     - 0.981
+     - 0.999
+   * - worst path from a memory to its read register
+     - +701.1 ps
+     - +700.0 ps
+   * - worst path from the reference read register to a lane
+     - +610.0 ps
+     - +741.8 ps
+   * - longest net between them (HPWL)
+     - 55.6 um
+     - 36.7 um
+
+The spread row shortens the reference paths, but those keep over 600 ps of slack either
+way. Its setup gains of 10 and 23 ps are within what two placements of the same netlist
+differ by, since the packed row itself lost 32 ps from the old outline to the new one. It
+costs 3.6% of wirelength and twice the congested tiles, and with the reference memory on
+the centre line the five memories east of it stand 1.7 um apart. The row therefore stays
+packed. ``MEMORY_ROW_SPAN`` above 0 still builds the spread row, and
+the floorplan check then holds the reference memory to the centre line.
 
 What sits where
 ~~~~~~~~~~~~~~~
@@ -927,6 +983,12 @@ buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``).
   sinks within 20 um. The copies are the builder's leaves. The ungated flops are grouped
   under leaf buffers of their own, a BUFx16f drives each clock pin, and leaf groups that
   arrive more than 70 ps ahead of the latest sink get a trim buffer.
+* The copies of a gate share its enable, which then spans the gate's whole register
+  group. The enable pins are grouped by location, at most 8 within 40 um, each group
+  behind a ``BUFx6f`` at its centre, level by level with twice the span, and the last
+  level is driven by one buffer beside the enable's driver. Left to ``repair_design``,
+  the net became a chain of buffers across the lane, which cost the reset path into the
+  enables 145 ps of slack (run ``floor-l3``).
 * Clock wires are estimated on M5 (19 ohm/um instead of the platform's 51 ohm/um).
 * The insertion delay is held to 350 ps and the skew to 80 ps over every sink, memories
   included, at SS and at FF. With that skew every register, and so every port register,

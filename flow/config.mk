@@ -37,10 +37,10 @@ export SYNTH_MEMORY_MAX_BITS  = 9216
 
 # FLOORPLAN
 # The outline was derived by outline.tcl from the three-lane synthesized area
-# (11,668 um2 of cells at scan size plus 3,160 um2 of memories, at 54% and 1.2:1)
-# and is fixed here since RTL freeze.
-export CORE_AREA              = 2.160 2.160 183.708 153.630
-export DIE_AREA               = 0.000 0.000 185.868 155.790
+# (11,668 um2 of cells at scan size plus 3,160 um2 of memories, at 54%), with
+# the die at 1.2:1, and is fixed here since RTL freeze.
+export CORE_AREA              = 2.160 2.160 184.788 153.630
+export DIE_AREA               = 0.000 0.000 186.948 155.790
 export FLOORPLAN_UTILIZATION  = 54
 export FLOORPLAN_ASPECT       = 1.2
 # The margin is 8 rows and 45 M4 tracks, so the M4 pins of memories flush with
@@ -83,6 +83,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export CTS_GATE_CELL          = ICGx8DC_ASAP7_75t_L
 export CTS_GATE_FANOUT        = 24
 export CTS_GROUP_SPAN         = 20
+export CTS_ENABLE_CELL        = BUFx6f_ASAP7_75t_L
+export CTS_ENABLE_FANOUT      = 8
+export CTS_ENABLE_SPAN        = 40
 export CTS_LEAF_CELL          = BUFx12f_ASAP7_75t_L
 export CTS_TRIM_CELL          = BUFx4f_ASAP7_75t_L
 export CTS_TRIM_STEP          = 20

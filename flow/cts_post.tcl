@@ -64,7 +64,7 @@ proc nearest_gate_clock { x y } {
   return [[$best findITerm CLK] getNet]
 }
 
-set groups [split_sinks $free_sinks $::env(CTS_GATE_FANOUT)]
+set groups [split_sinks $free_sinks $::env(CTS_GATE_FANOUT) $::cts_group_span]
 foreach inst $::memory_clock_pins {
   set box [[$inst findITerm clk] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]

@@ -53,19 +53,19 @@ proc centre { inst } {
 }
 
 # Halves a list of {x y iterm} across its longer side until each part has at
-# most limit sinks within CTS_GROUP_SPAN.
-proc split_sinks { sinks limit } {
+# most limit sinks within span.
+proc split_sinks { sinks limit span } {
   set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
   set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
   set width [expr { [lindex $xs end] - [lindex $xs 0] }]
   set height [expr { [lindex $ys end] - [lindex $ys 0] }]
-  if { [llength $sinks] <= 1 || ([llength $sinks] <= $limit && max($width, $height) <= $::cts_group_span) } {
+  if { [llength $sinks] <= 1 || ([llength $sinks] <= $limit && max($width, $height) <= $span) } {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $sinks]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 proc place_at_centroid { inst sinks } {
@@ -128,6 +128,7 @@ foreach inst [$block getInsts] {
   }
 }
 set clones 0
+set shared_enables {}
 foreach inst $gates {
   $inst swapMaster $gate_master
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -140,8 +141,9 @@ foreach inst $gates {
   if { [llength $sinks] == 0 } {
     continue
   }
-  set groups [split_sinks $sinks $::env(CTS_GATE_FANOUT)]
+  set groups [split_sinks $sinks $::env(CTS_GATE_FANOUT) $::cts_group_span]
   place_at_centroid $inst [lindex $groups 0]
+  set copies [list $inst]
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
@@ -158,12 +160,75 @@ foreach inst $gates {
       $iterm connect $net
     }
     place_at_centroid $clone $group
+    lappend copies $clone
     incr clones
   }
+  if { [llength $copies] > $::env(CTS_ENABLE_FANOUT) } {
+    lappend shared_enables $copies
+  }
 }
-global_connect
 puts "Clock gates: [llength $gates], clones added: $clones"
 
-# The copies share their original's enable and scan enable nets, which now
-# have many more loads, so those nets are buffered before the tree is built.
+# CLOCK GATE ENABLES
+# The copies of a gate share its enable net, which now spans all of the gate's
+# registers. repair_design buffers such a net as a chain whose links can run
+# across the whole lane, and the reset paths into the enables cross them. The
+# enable pins are grouped by location instead, each group behind a buffer at
+# its centre, level by level with twice the span, until one buffer beside the
+# enable's driver takes the last level.
+proc buffer_enable_pins { name pins } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ENABLE_CELL)] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    set iterm [lindex $pin 2]
+    if { [$iterm getNet] ne "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $buffer
+}
+
+set enable_buffers 0
+foreach copies $shared_enables {
+  set net [[[lindex $copies 0] findITerm ENA] getNet]
+  set driver [net_driver $net]
+  set name "[[lindex $copies 0] getName]_enable_buffer"
+  set pins [lmap copy $copies { concat [centre $copy] [$copy findITerm ENA] }]
+  set span [expr { round($::env(CTS_ENABLE_SPAN) * [$block getDbUnitsPerMicron]) }]
+  while { [llength $pins] > $::env(CTS_ENABLE_FANOUT) } {
+    set next {}
+    foreach group [split_sinks $pins $::env(CTS_ENABLE_FANOUT) $span] {
+      if { [llength $group] == 1 } {
+        lappend next [lindex $group 0]
+        continue
+      }
+      set buffer [buffer_enable_pins $name$enable_buffers $group]
+      place_at_centroid $buffer $group
+      lappend next [concat [centre $buffer] [$buffer findITerm A]]
+      incr enable_buffers
+    }
+    set pins $next
+    set span [expr { 2 * $span }]
+  }
+  set buffer [buffer_enable_pins $name$enable_buffers $pins]
+  [$buffer findITerm A] connect $net
+  if { $driver eq "NULL" } {
+    place_at_centroid $buffer $pins
+  } else {
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  incr enable_buffers
+}
+global_connect
+puts "Clock gate enables shared by more than $::env(CTS_ENABLE_FANOUT) copies: [llength $shared_enables],\
+  buffers added: $enable_buffers"
+
+# The copies share their original's scan enable net, which now has many more
+# loads, so the design is repaired before the tree is built. The flow applies
+# its dont-use list only after this hook, so it is applied here first.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper

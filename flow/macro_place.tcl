@@ -63,12 +63,15 @@ foreach members $groups {
 }
 
 # PLACEMENT
-# The row starts at the west edge of the core, flush with its south edge. Its
-# units are spread evenly over MEMORY_ROW_SPAN of the core width, or stand back
-# to back if that is 0. x is kept on the site grid.
+# The row is flush with the core's south edge and x is kept on the site grid.
+# With MEMORY_ROW_SPAN at 0 the units stand back to back from the west edge of
+# the core. Otherwise the row covers that part of the core width, centred, with
+# the reference memory centred on the core's centre line and the units on each
+# side of it evenly spaced.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set memory_width [[$reference_memory getMaster] getWidth]
 set memory_height [[$reference_memory getMaster] getHeight]
+set memory_pitch [expr { int(ceil(double($memory_width) / $site_width)) * $site_width }]
 set channel_width [expr { int(ceil($channel * $dbu / $site_width)) * $site_width }]
 proc on_site_grid { x } {
   set block [ord::get_db_block]
@@ -77,41 +80,80 @@ proc on_site_grid { x } {
   return [expr { $origin + int(ceil(double($x - $origin) / $site_width)) * $site_width }]
 }
 
+set widths {}
 set row_width 0
 foreach unit $units {
-  incr row_width [expr { [llength $unit] * ($memory_width + $site_width) + $channel_width }]
+  set width [expr { [llength $unit] * $memory_pitch + $channel_width }]
+  lappend widths $width
+  incr row_width $width
 }
 if { $row_width > [$core dx] } {
   utl::error FLW 912 "Memory row is [expr { double($row_width) / $dbu }] um, wider than the core"
 }
 
-set gap 0
-if { $::env(MEMORY_ROW_SPAN) > 0 && [llength $units] > 1 } {
+set starts {}
+if { $::env(MEMORY_ROW_SPAN) == 0 } {
+  set x [$core xMin]
+  foreach width $widths {
+    lappend starts $x
+    incr x $width
+  }
+} else {
+  set reference_unit [lsearch -exact $units [list $reference_memory]]
   set span [expr { $::env(MEMORY_ROW_SPAN) * [$core dx] }]
-  set gap [expr { int(($span - $row_width) / ([llength $units] - 1) / $site_width) * $site_width }]
-  set gap [expr { max($gap, 0) }]
+  set west_end [expr { [$core xCenter] - $span / 2 }]
+  set east_end [expr { [$core xCenter] + $span / 2 }]
+  set reference_x [on_site_grid [expr { [$core xCenter] - $memory_width / 2 }]]
+  set reference_width [lindex $widths $reference_unit]
+
+  set west_width 0
+  foreach width [lrange $widths 0 [expr { $reference_unit - 1 }]] {
+    incr west_width $width
+  }
+  set east_width [expr { $row_width - $west_width - $reference_width }]
+  set west_gap 0
+  if { $reference_unit > 0 } {
+    set west_gap [expr { int(floor(($reference_x - $west_end - $west_width) \
+      / $reference_unit / $site_width)) * $site_width }]
+  }
+  set east_units [expr { [llength $units] - $reference_unit - 1 }]
+  set east_gap 0
+  if { $east_units > 0 } {
+    set east_gap [expr { int(floor(($east_end - $reference_x - $reference_width - $east_width) \
+      / $east_units / $site_width)) * $site_width }]
+  }
+  if { $west_gap < 0 || $east_gap < 0 } {
+    utl::error FLW 913 "Memory row does not fit in [expr { $span / $dbu }] um with the reference memory centred"
+  }
+
+  set x [expr { $reference_x - $west_width - $reference_unit * $west_gap }]
+  foreach width [lrange $widths 0 [expr { $reference_unit - 1 }]] {
+    lappend starts $x
+    incr x [expr { $width + $west_gap }]
+  }
+  lappend starts $reference_x
+  set x [expr { $reference_x + $reference_width + $east_gap }]
+  foreach width [lrange $widths [expr { $reference_unit + 1 }] end] {
+    lappend starts $x
+    incr x [expr { $width + $east_gap }]
+  }
+  puts [format "Memory row gaps: %.3f um west of the reference memory, %.3f um east" \
+    [expr { double($west_gap) / $dbu }] [expr { double($east_gap) / $dbu }]]
 }
 
-set x [$core xMin]
 set y [$core yMin]
 set channels {}
-foreach unit $units {
-  if { $x > [$core xMin] } {
-    incr x $gap
-  }
+foreach unit $units x $starts {
   set first [lindex $unit 0]
   place_macro -macro_name [$first getName] -orientation MY -exact \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-  incr x $memory_width
-  set x [on_site_grid $x]
+  incr x $memory_pitch
   lappend channels [list $x [expr { $x + $channel_width }]]
   incr x $channel_width
   if { [llength $unit] == 2 } {
     set second [lindex $unit 1]
     place_macro -macro_name [$second getName] -orientation R0 -exact \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-    incr x $memory_width
-    set x [on_site_grid $x]
   }
 }
 

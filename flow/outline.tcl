@@ -35,17 +35,20 @@ set utilization [expr { $::env(FLOORPLAN_UTILIZATION) / 100.0 }]
 set margin $::env(FLOORPLAN_MARGIN)
 
 # OUTLINE
+# The ratio applies to the die, which integration receives. The core height
+# comes from the core area at that ratio, in whole rows, and the core width is
+# the die width less the margin, in whole sites.
 if { [env_var_exists_and_non_empty CORE_AREA] } {
   lassign $::env(CORE_AREA) x0 y0 x1 y1
   set width [expr { $x1 - $x0 }]
   set height [expr { $y1 - $y0 }]
-  puts "Outline fixed in the configuration: core $width x $height um"
+  puts [format "Outline fixed in the configuration: core %.3f x %.3f um" $width $height]
 } else {
   set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-  set width [expr { sqrt($core_area * $::env(FLOORPLAN_ASPECT)) }]
-  set height [expr { $width / $::env(FLOORPLAN_ASPECT) }]
-  set width [expr { ceil($width / $site_width) * $site_width }]
+  set height [expr { sqrt($core_area / $::env(FLOORPLAN_ASPECT)) }]
   set height [expr { ceil($height / $row_height) * $row_height }]
+  set die_width [expr { $::env(FLOORPLAN_ASPECT) * ($height + 2 * $margin) }]
+  set width [expr { round(($die_width - 2 * $margin) / $site_width) * $site_width }]
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr { $margin + $width }] [expr { $margin + $height }]]
   set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
@@ -60,5 +63,10 @@ puts $report [format "utilization         %10.1f %%" \
   [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]]
 puts $report "CORE_AREA = $::env(CORE_AREA)"
 puts $report "DIE_AREA  = $::env(DIE_AREA)"
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+puts $report [format "die                 %10.3f x %.3f um, %.4f:1, %.1f um2" \
+  [expr { $die_x1 - $die_x0 }] [expr { $die_y1 - $die_y0 }] \
+  [expr { ($die_x1 - $die_x0) / ($die_y1 - $die_y0) }] \
+  [expr { ($die_x1 - $die_x0) * ($die_y1 - $die_y0) }]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/outline.txt]

@@ -161,6 +161,17 @@ without macros. A run that decided something has a record beside this file.
      - 12,787 (58.5%)
      - `clean-l3b`_
 
+   * - floor-l3
+     - 23eb7b3 and changes
+     - placement, packed and spread memory rows on the 1.2:1 die
+     - +51.1 and +73.9 (SS)
+     - 0
+     -
+     - 95 and 187 tiles (placer's estimate)
+     -
+     - 11,565 and 11,571
+     - `floor-l3`_
+
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
 
@@ -174,6 +185,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _signoff-l3-eco: signoff-l3-eco.rst
 .. _clean-l3: clean-l3.rst
 .. _clean-l3b: clean-l3b.rst
+.. _floor-l3: floor-l3.rst
 
 RTL freeze
 ----------
@@ -181,6 +193,8 @@ RTL freeze
 The RTL is frozen at commit bfcf8be (LANES = 3); no file under ``rtl/`` has changed
 since. The three-lane synthesis of ``synth-l3`` gives 10,954 um2 of standard cells
 before scan and 11,668 um2 with every flop at its scan size. With the nine memories
-(3,160 um2) at 54% utilization and 1.2:1, that is a core of 181.548 x 151.470 um (die
-185.868 x 155.790 um), which ``flow/config.mk`` fixes since commit 7c4751b. An RTL change
+(3,160 um2) at 54% utilization and 1.2:1 on the die, that is a die of 186.948 x 155.790 um
+(core 182.628 x 151.470 um), which ``flow/config.mk`` fixes since run ``floor-l3``. From
+commit 7c4751b to then, the ratio was applied to the core, which gave a core of 181.548 x
+151.470 um and a die of 185.868 x 155.790 um. An RTL change
 from here needs a reason from a report, a review or a failing test.

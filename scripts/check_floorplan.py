@@ -1,6 +1,8 @@
 import os
 import re
 import sys
+import tomllib
+from pathlib import Path
 
 import odb
 
@@ -13,6 +15,7 @@ ROUTING_LAYERS = ("M2", "M7")
 SUPPLY_LAYERS = ("M8", "M9")
 CHAINS = 16
 FABRIC_CHAINS = 1
+LIMITS = Path(__file__).resolve().parents[1] / "signoff" / "crimper_bpp.limits.toml"
 PIN_RULES = [
     # port pattern, edge, layers, part of the edge (fractions from west or south)
     (r"chan_(valid|data\[\d+\])", "west", {"M4", "M6"}, (0.2, 0.8)),
@@ -61,10 +64,23 @@ for name, expected in settings.items():
         fail("settings", f"{name} is '{value}', expected '{expected}'")
 
 # UTILIZATION AND OUTLINE
+# The ratio holds for the die. Its width is the core's, on the site grid, plus
+# the margin, so it may miss the ratio by half a site.
 width = um(core.dx())
 height = um(core.dy())
-if abs(width / height - ASPECT) > 0.01:
-    fail("outline", f"core is {width:.2f} x {height:.2f} um, not {ASPECT}:1")
+site_width = block.getRows()[0].getSite().getWidth()
+die_width = um(die.dx())
+die_height = um(die.dy())
+if abs(die.dx() - ASPECT * die.dy()) > site_width / 2:
+    fail("outline", f"die is {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.4f}:1), "
+         f"not {ASPECT}:1")
+with open(LIMITS, "rb") as limits_file:
+    goals = [goal for goal in tomllib.load(limits_file).get("goal", []) if goal.get("figure") == "die_area_um2"]
+if len(goals) != 1 or "max" not in goals[0]:
+    fail("outline", f"no die_area_um2 ceiling in {LIMITS.name}")
+elif die_width * die_height > goals[0]["max"]:
+    fail("outline", f"die is {die_width * die_height:.1f} um2, over {goals[0]['max']} um2")
+
 # Fill and decap cells, added after routing, occupy the free rows and are left out.
 placed = [inst for inst in instances if not inst.getMaster().isFiller()
           and not inst.getMaster().getName().startswith("DECAP")]
@@ -112,6 +128,12 @@ else:
         gap = um(right.getBBox().xMin() - left.getBBox().xMax())
         if left.getOrient() == "MY" and right.getOrient() == "R0" and not channel <= gap < channel + 0.2:
             fail("macros", f"pin channel right of {clean(left.getName())} is {gap:.3f} um")
+    # A spread row has the reference memory on the core's centre line.
+    if float(os.environ.get("MEMORY_ROW_SPAN", "0")) > 0:
+        box = reference.getBBox()
+        offset = (box.xMin() + box.xMax()) / 2 - (core.xMin() + core.xMax()) / 2
+        if abs(offset) > site_width:
+            fail("macros", f"reference memory is {um(offset):.3f} um off the core's centre line")
 
 # KEEP-OUTS
 # No row comes within the halo of a memory, and every pin channel carries a
@@ -242,7 +264,8 @@ if core_lengths and max(core_lengths) - min(core_lengths) > 1:
     fail("chains", f"core chains are not balanced: {core_lengths}")
 
 # VERDICT
-print(f"utilization {utilization:.1f}%, core {width:.3f} x {height:.3f} um, "
+print(f"utilization {utilization:.1f}%, die {die_width:.3f} x {die_height:.3f} um, "
+      f"core {width:.3f} x {height:.3f} um, "
       f"{len(macros)} macros, chains {lengths}")
 for failure in failures:
     print(f"FAIL {failure}")

@@ -94,3 +94,11 @@ value = "1024 * (2 + max(0, min(1, 4 - bench_lanes))) + 350"
 figure = "report_cycle_margin"
 value = "report_cycle_bound - bench_report_cycles"
 min = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 11,668 um2 of cells at scan size and 3,160 um2 of memories at 54%
+# give a core of 27,459 um2; at 1.2:1 on the row and site grid, with a 2.16 um margin,
+# the block is at most 186.948 x 155.790 um.
+[[goal]]
+figure = "die_area_um2"
+max = 29125
