@@ -49,12 +49,18 @@ test ci: generated model-test bench-lanes4 xcheck signoff-ci mutants early
 
 # FULL SIGN-OFF
 # Every part runs, and the target fails at the end if any of them failed.
+# Each part's run time and the peak memory of its largest process go to
+# build/signoff_times.txt.
+TIMED = /usr/bin/time -a -o build/signoff_times.txt -f "%C: %e s, peak %M kB"
+
 signoff:
-	@failed=""; \
-	$(MAKE) flow-clean && $(MAKE) final && $(MAKE) eco-fix || failed="$$failed final"; \
-	$(MAKE) views || failed="$$failed views"; \
-	signoff run $(CONFIG) -j 8 --out build/signoff/full || failed="$$failed signoff"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	@failed=""; mkdir -p build; rm -f build/signoff_times.txt; \
+	test -x /usr/bin/time || { echo "FAIL make signoff: /usr/bin/time not found"; exit 1; }; \
+	$(MAKE) flow-clean && $(TIMED) $(MAKE) final && $(TIMED) $(MAKE) eco-fix || failed="$$failed final"; \
+	$(TIMED) $(MAKE) views || failed="$$failed views"; \
+	$(TIMED) signoff run $(CONFIG) -j 8 --out build/signoff/full || failed="$$failed signoff"; \
+	$(TIMED) $(MAKE) own-checks || failed="$$failed own-checks"; \
+	cat build/signoff_times.txt; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"
 

@@ -90,6 +90,8 @@ export CTS_LEAF_CELL          = BUFx12f_ASAP7_75t_L
 export CTS_TRIM_CELL          = BUFx4f_ASAP7_75t_L
 export CTS_TRIM_STEP          = 20
 export CTS_TRIM_WINDOW        = 70
+export SCAN_ENABLE_FANOUT     = 24
+export SCAN_ENABLE_SPAN       = 20
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 

@@ -196,6 +196,9 @@ for { set round 0 } { $round < 3 } { incr round } {
 global_connect
 puts "Skew trim buffers: $trims"
 
+# SCAN PORTS AND SCAN ENABLE
+source $::env(FLOW_DIR)/scan_buffers.tcl
+
 # TIMING REPAIR
 # The SDC is read again, from scratch, now that the tree exists, so that port
 # budgets count from the mean clock arrival. SDC_FILE is no longer set in this

@@ -83,6 +83,38 @@ foreach se_name [lsort [dict keys $se_nets]] {
 puts "Scan enable nets over the bound: [expr { [llength $split_nets] / 2 }]"
 step_done scan_enable_slew
 
+# SCAN PORTS WITHOUT A BUFFER
+# Every scan port net that reaches logic needs a buffer of its own at the port.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if { ![string match scan_in* $port] && ![string match scan_out* $port] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [llength [$net getBTerms]] == 1 } {
+    set load [[lindex $iterms 0] getInst]
+    if { [string match BUF* [[$load getMaster] getName]] } {
+      continue
+    }
+  }
+  lappend bare_ports $bterm
+}
+puts "Scan ports without a buffer: [llength $bare_ports]"
+
+# NOTHING TO FIX
+# The routed database is written out unchanged, with no new routing.
+if { [llength $split_nets] == 0 && [llength $bare_ports] == 0 } {
+  puts "ECO: nothing to fix, 6_final written as 7_eco"
+  orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
+  write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+  write_def $::env(RESULTS_DIR)/7_eco.def
+  step_done outputs
+  exit
+}
+
 # INCREMENTAL ROUTING SETUP
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
@@ -97,22 +129,9 @@ proc buffer_inst { buffer } {
 }
 
 # SCAN PORT BUFFERS
-# After stitching, a chain's last flop drives its scan_out port and its own
-# functional loads on one net. Every port net that reaches logic gets a buffer
-# of its own placed at the port.
-foreach bterm [$block getBTerms] {
+foreach bterm $bare_ports {
   set port [$bterm getName]
-  if { ![string match scan_in* $port] && ![string match scan_out* $port] } {
-    continue
-  }
   set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if { [llength $iterms] == 1 && [llength [$net getBTerms]] == 1 } {
-    set load [[lindex $iterms 0] getInst]
-    if { [string match BUF* [[$load getMaster] getName]] } {
-      continue
-    }
-  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
