@@ -1,17 +1,23 @@
 # HAND-OFF VIEWS
 VIEWS_ODB     ?= $(FLOW_RESULTS)/7_eco.odb
 VIEWS_GDS     ?= $(FLOW_RESULTS)/7_eco.gds
-VIEWS_SDC     ?= constraints/func.sdc
 # A SPEF given here is copied and read in place of extraction.
 VIEWS_SPEF    ?=
-VIEWS_CORNERS ?= ss ff tt
+VIEWS_MODES   ?= func shift
+VIEWS_CORNERS ?= ss tt ff
 VIEWS_DIR     ?= build/views
 VIEWS_JOBS    ?= 3
 PYTHON_EXE    ?= python3
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/crimper_bpp,.gds .lef .v .sdc \
-	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
-VIEWS_CHECKS = files lef gds netlist $(VIEWS_CORNERS)
+# The views that are committed, and where.
+VIEWS_COMMIT_DIR ?= views
+VIEWS_COMMITTED = crimper_bpp.lef $(foreach mode,$(VIEWS_MODES),crimper_bpp_$(mode).sdc \
+	$(foreach corner,$(VIEWS_CORNERS),crimper_bpp_$(mode)_$(corner).lib))
+
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED) crimper_bpp.gds crimper_bpp.v \
+	$(foreach corner,$(VIEWS_CORNERS),crimper_bpp_$(corner).spef))
+VIEWS_MODELS = $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(VIEWS_CORNERS)))
+VIEWS_CHECKS = files lef gds netlist $(addprefix sdc_,$(VIEWS_MODES)) $(VIEWS_MODELS)
 
 VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j$(VIEWS_JOBS)
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB)
@@ -25,7 +31,7 @@ define views_session
 	  echo "views: $(1) $$(( $$(date +%s) - start )) s"; \
 	else \
 	  status=$$?; rm -f $(3); \
-	  grep -h -m 3 -E "ERROR|Error" $(VIEWS_DIR)/logs/$(1).log; \
+	  grep -h -m 3 -E "ERROR|Error|^FAIL" $(VIEWS_DIR)/logs/$(1).log; \
 	  echo "FAIL views: $(1) exit $$status, see $(VIEWS_DIR)/logs/$(1).log"; \
 	  exit 1; \
 	fi
@@ -48,7 +54,7 @@ define views_check
 	exit $$status
 endef
 
-.PHONY: views views-files views-check $(addprefix views-check-,$(VIEWS_CHECKS))
+.PHONY: views views-files views-check views-commit $(addprefix views-check-,$(VIEWS_CHECKS))
 
 # Every view is written again from the database, then checked.
 views:
@@ -58,7 +64,7 @@ views:
 	$(VIEWS_MAKE) views-check; checked=$$?; \
 	echo "views: $$(( $$(date +%s) - start )) s in all"; \
 	if [ $$written -ne 0 ] || [ $$checked -ne 0 ]; then echo "FAIL views"; exit 1; fi; \
-	echo "PASS views"
+	echo "PASS views from $(notdir $(VIEWS_ODB))" | tee $(VIEWS_DIR)/logs/verdict
 
 views-files: $(VIEWS_FILES)
 
@@ -74,16 +80,31 @@ $(VIEWS_DIR)/crimper_bpp.lef $(VIEWS_DIR)/crimper_bpp.v &:
 	$(call views_session,abstract,$(VIEWS_ENV) openroad -no_init -no_splash -threads 1 -exit flow/views/abstract.tcl,\
 	  $(VIEWS_DIR)/crimper_bpp.lef $(VIEWS_DIR)/crimper_bpp.v)
 
-# CONSTRAINTS
-$(VIEWS_DIR)/crimper_bpp.sdc: $(VIEWS_SDC)
+# PARASITICS
+# The kit has one RC deck, so the TT and FF files are copies of the SS one.
+ifeq ($(VIEWS_SPEF),)
+$(VIEWS_DIR)/crimper_bpp_ss.spef:
+	$(call views_session,extract,$(VIEWS_ENV) openroad -no_init -no_splash -threads 1 -exit flow/views/extract.tcl,$@)
+else
+$(VIEWS_DIR)/crimper_bpp_ss.spef: $(VIEWS_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
-# TIMING MODEL AND PARASITICS, ONE SESSION A CORNER
-$(VIEWS_DIR)/crimper_bpp_%.lib $(VIEWS_DIR)/crimper_bpp_%.spef:
-	$(call views_session,model_$*,$(VIEWS_ENV) VIEWS_CORNER=$* \
-	  VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF) \
-	  openroad -no_init -no_splash -threads 1 -exit flow/views/model.tcl,$(VIEWS_DIR)/crimper_bpp_$*.lib $(VIEWS_DIR)/crimper_bpp_$*.spef)
+$(addprefix $(VIEWS_DIR)/crimper_bpp_,$(addsuffix .spef,$(filter-out ss,$(VIEWS_CORNERS)))): $(VIEWS_DIR)/crimper_bpp_ss.spef
+	cp $< $@
+
+# TIMING MODELS, ONE SESSION A MODE AND CORNER
+# Each session also measures the mean clock arrivals for the hand-off constraints.
+$(VIEWS_DIR)/crimper_bpp_%.lib $(VIEWS_DIR)/crimper_bpp_%.arrival: $(VIEWS_DIR)/crimper_bpp_ss.spef
+	$(call views_session,model_$*,$(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -no_init -no_splash -threads 1 -exit flow/views/model.tcl,$(VIEWS_DIR)/crimper_bpp_$*.lib $(VIEWS_DIR)/crimper_bpp_$*.arrival)
+
+# HAND-OFF CONSTRAINTS
+.SECONDEXPANSION:
+$(VIEWS_DIR)/crimper_bpp_%.sdc: constraints/%.sdc flow/views/handoff_sdc.py \
+    $$(foreach corner,$$(VIEWS_CORNERS),$$(VIEWS_DIR)/crimper_bpp_$$*_$$(corner).arrival)
+	$(call views_session,sdc_$*,$(PYTHON_EXE) flow/views/handoff_sdc.py --mode $* --views $(VIEWS_DIR) --out $@,$@)
 
 # CHECKS
 views-check-files:
@@ -91,7 +112,11 @@ views-check-files:
 	for view in $(VIEWS_FILES); do \
 	  if [ ! -s $$view ]; then echo "FAIL $$view: missing or empty"; missing=1; fi; \
 	done; \
-	[ $$missing -eq 0 ] && echo "PASS views present: $(notdir $(VIEWS_FILES))"
+	for corner in $(filter-out ss,$(VIEWS_CORNERS)); do \
+	  cmp -s $(VIEWS_DIR)/crimper_bpp_ss.spef $(VIEWS_DIR)/crimper_bpp_$$corner.spef || \
+	    { echo "FAIL $(VIEWS_DIR)/crimper_bpp_$$corner.spef: differs from the SS parasitics"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] && echo "PASS views present: $(notdir $(VIEWS_FILES)); one set of parasitics for every corner"
 
 views-check-lef:
 	$(call views_check,check_lef,$(VIEWS_ENV) openroad -no_init -no_splash -threads 1 -exit flow/views/check_lef.tcl)
@@ -100,8 +125,25 @@ views-check-gds:
 	$(call views_check,check_gds,$(PYTHON_EXE) flow/views/check_gds.py \
 	  $(VIEWS_DIR)/crimper_bpp.gds $(VIEWS_GDS) $(VIEWS_DIR)/crimper_bpp.lef)
 
-views-check-netlist $(addprefix views-check-,$(VIEWS_CORNERS)): views-check-%:
-	$(call views_check,check_$*,$(VIEWS_ENV) VIEWS_CHECK=$* sta -no_splash -exit flow/views/check_views.tcl)
+views-check-netlist $(addprefix views-check-,$(VIEWS_MODELS)): views-check-%:
+	$(call views_check,check_$*,$(VIEWS_ENV) VIEWS_CHECK=$* VIEWS_MODES="$(VIEWS_MODES)" \
+	  sta -no_splash -exit flow/views/check_views.tcl)
+
+$(addprefix views-check-sdc_,$(VIEWS_MODES)): views-check-sdc_%:
+	$(call views_check,check_sdc_$*,$(VIEWS_ENV) VIEWS_CHECK=sdc_$* \
+	  openroad -no_init -no_splash -threads 1 -exit flow/views/check_views.tcl)
+
+# COMMITTED VIEWS
+# Copies the views of a passing make views into $(VIEWS_COMMIT_DIR), and writes
+# the integration notes' tables from them.
+views-commit:
+	@grep -q "^PASS views" $(VIEWS_DIR)/logs/verdict 2> /dev/null || \
+	  { echo "FAIL views-commit: $(VIEWS_DIR) has not passed make views"; exit 1; }
+	@test -n "$(VIEWS_RUN)" || { echo "FAIL views-commit: name the run of the database, VIEWS_RUN=..."; exit 1; }
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT_DIR)/
+	$(PYTHON_EXE) flow/views/integration_tables.py --views $(VIEWS_COMMIT_DIR) --run $(VIEWS_RUN) --modes $(VIEWS_MODES) \
+	  --scan-chains $(dir $(VIEWS_ODB))scan_chains.txt --out doc/generated
 
 # OWN CHECKS
 # The project's checks that signoff does not make, run one after another on the

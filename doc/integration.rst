@@ -9,6 +9,10 @@ to the equalizer as a 13-beat report. The MAC programs it, and receives its stat
 through a 32-bit packet stream on the fabric clock. The hub carries two instances, each
 serving eight of its 16 upstream subcarriers, and both are the same hardened block.
 
+The figures in these notes come from run clean-l3b, the signed-off database at commit
+f29cfc7, unless a table names another run. The tables marked as generated are written
+from the committed views by ``make views-commit`` and change with every rebuild.
+
 Instantiation
 -------------
 
@@ -22,15 +26,118 @@ Every output comes straight from a register, and every input goes straight into 
 register except ``rpt_ready`` and ``fab_out_ready``, which drive the load enable of their
 output registers. No path runs from an input to an output without a register.
 
+Views
+-----
+
+``make views`` writes every view from the routed database into ``build/views`` and checks
+them. The LEF, the Liberty models and the hand-off constraints are committed in
+``views/``. ``make views-commit VIEWS_RUN=name`` copies them there from a passing
+``make views`` and writes the generated tables of these notes. The rest is rebuilt and
+not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - LEF
+     - ``crimper_bpp.lef``
+     - abstract for placement and routing at the top; every used layer is obstructed
+       over the whole outline
+   * - Liberty
+     - ``crimper_bpp_MODE_CORNER.lib``
+     - timing model for each mode (``func``, ``shift``) and corner (``ss``, ``tt``,
+       ``ff``), six in all
+   * - SDC
+     - ``crimper_bpp_MODE.sdc``
+     - constraints of each mode, with every port delay as a number
+   * - GDS
+     - ``build/views/crimper_bpp.gds``
+     - the layout
+   * - netlist
+     - ``build/views/crimper_bpp.v``
+     - the final Verilog netlist, without taps, fill and decap
+   * - SPEF
+     - ``build/views/crimper_bpp_CORNER.spef``
+     - the extracted parasitics. The kit has one RC deck, so the three files are the same.
+
+Each Liberty model is written by OpenROAD's ``write_timing_model`` in a session that
+loads one corner only, from the routed database with its extracted parasitics and the
+sign-off constraints of its mode. With several corners in one session the fast model
+would get the slow clock-to-output delays. The input driver is left out of the
+constraints for the model, because it would be counted into every arc. Each model gives
+setup and hold arcs at the inputs, clock-to-output arcs at the outputs, and the block's
+clock insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at
+``core_clk`` and ``fab_clk``.
+
+Note the following about the models:
+
+* The two modes have different arcs, so one model per corner can't carry both. In
+  ``func`` the scan controls are constant and have no arcs. In ``shift`` the reset
+  synchronizers are bypassed, so ``core_rst_n`` has an arc to both clocks.
+* In the ``shift`` models ``scan_en`` has setup and hold arcs to both clocks. They are the
+  clock gates' enable checks. The model is written with ``scan_en`` held at the scan flops
+  instead of at the port, because OpenSTA passes no clock through a clock gate whose
+  enable is held at 1, and the model would then lose every gated register's arcs, the
+  first flop of every chain among them. In shift the tester holds ``scan_en`` at 1, so these arcs never
+  bind.
+* Each reset's 0.8 ns bound appears as a ``setup_rising`` arc without a hold arc.
+* Paths through the memories rest on the kit's typical-only ``fakeram7_256x32`` view,
+  derated by 10% early and late at every corner. Any arc whose path runs through a
+  memory is therefore an estimate.
+
+Pins
+----
+
+.. include:: generated/pins.rst
+
+No signal of the block goes above M7. M7, M8 and M9 carry its supply mesh over the whole
+outline, so top-level signals must not cross the block on M8 or M9. The supply pins are
+the block's M9 straps, which run from the south to the north edge.
+
+The channelizer should sit to the west, the equalizer to the east and the fabric
+interface to the north. The outline is a rectangle 1.2 times as wide as it is high (the
+specification, section Floorplan).
+
 Clocks and resets
 -----------------
 
-* ``core_clk`` runs at 1.0 ns and ``fab_clk`` at 2.0 ns. The two are asynchronous, and
-  the block synchronizes every crossing itself. The FIFO flush needs the fabric period to
-  be less than three core periods (the specification, section FIFO flush).
-* In scan shift both clocks run at 10 ns.
-* ``core_rst_n`` and ``fab_rst_n`` are active low and are asserted asynchronously. A pulse
-  shorter than a fabric cycle has the same effect as a long one.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - insertion delay, SS / FF
+     - skew, SS / FF
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 331.5 / 206.1 ps (cap 350)
+     - 75.8 / 53.7 ps (cap 80)
+   * - ``fab_clk``
+     - 2.0 ns
+     - 10 ns
+     - not capped
+     - not capped
+
+The ``core_clk`` figures are the latest sink and the spread of every sink (registers,
+memories and clock gates), measured by the project's clock report on run clean-l3b. The
+channelizer and the equalizer are balanced to the same insertion delay as the block, so
+the top should deliver ``core_clk`` to the three blocks with equal mean arrival at their
+registers. Any difference between them comes out of the port budgets below.
+
+The port budgets count from the mean clock arrival at the block's registers. The
+generated table gives it for each clock, mode and corner.
+
+.. include:: generated/clock_arrival.rst
+
+* The two clocks are asynchronous, and the block synchronizes every crossing itself. The
+  FIFO flush needs the fabric period to be less than three core periods (the
+  specification, section FIFO flush).
+* ``core_rst_n`` and ``fab_rst_n`` are active low and are asserted asynchronously. A
+  pulse shorter than a fabric cycle has the same effect as a long one.
 * Release is synchronized inside the block by a two-stage reset synchronizer in each
   domain, so the reset may rise at any time. The core logic leaves reset two core edges
   after ``core_rst_n`` rises, and the fabric side two fabric edges after ``fab_rst_n``.
@@ -42,98 +149,133 @@ Clocks and resets
 What each reset clears, and what a reset of one domain alone does, is in the
 specification (section Reset of one domain).
 
-Port timing
------------
+Port budgets
+------------
 
-The port budgets are in the specification (section Timing budgets). Each gives the
-neighbour's share of the period, counted from the mean clock arrival at the block's
-registers, and the block meets the rest. The integrator must guarantee the following.
-
-* The channelizer's clock-to-output and its wire to the west pins fit within its 400 ps.
-* The path from the east pins to the equalizer's registers fits within 450 ps, and the
-  equalizer drives ``rpt_ready`` from its own register within 550 ps.
-* The MAC side of the fabric streams fits within 1.1 ns of the 2.0 ns period, both ways.
-* Every input is driven at least as strongly as ``BUFx2_ASAP7_75t_R``, and every output
-  sees no more than 10 fF with its wire.
-* The minimum delays are 0, so no neighbour's output may change before the mean clock
-  arrival at our registers.
-
-The budgets assume that the channelizer's registers, the equalizer's registers and ours
-see the same mean arrival of ``core_clk``. The channelizer and the equalizer are balanced
-to the same insertion delay, so the block's core clock insertion delay is capped at 350 ps
-at SS and FF, with a skew of at most 80 ps. The top must deliver ``core_clk`` to the three
-blocks so that their mean arrivals match. Any difference between them comes out of the
-budgets above. The measured insertion delay of the block is in the README.
-
-Floorplan
----------
-
-* The outline is a rectangle 1.2 times as wide as it is high, and it is fixed at RTL
-  freeze. The specification (section Floorplan) derives it and gives the present figure.
-* The channelizer pins, ``core_clk`` and ``core_rst_n`` are around the middle of the west
-  edge. The report is on the east edge. West and east pins are on M4 and M6.
-* The fabric streams, ``fab_clk`` and ``fab_rst_n`` are in the east half of the north
-  edge, and the test ports are on the south edge. North and south pins are on M5 and M7.
-* The channelizer should therefore sit to the west, the equalizer to the east and the
-  fabric interface to the north.
-* The supply pins (VDD, VSS) are the block's M9 straps, which run to its boundary.
-* No signal of the block goes above M7. M7, M8 and M9 carry its supply mesh over the
-  whole outline, so top-level signals must not cross the block on M8 or M9.
-
-Power
------
-
-The block's supply is designed for the power that sign-off computes at SS. The nine
-memories account for up to 37.7 mW at 1.0 GHz, which includes 1.5 mW that sign-off adds to
-each memory's Liberty figure (the specification, section Power grid). The logic's power
-comes from the activity of the workload run on the final netlist, and the README gives it
-once that run has been made.
-
-The block's static drop, from its M9 pins to its cells, is held to 3% of the supply on
-each rail at SS. In the chip the drops of the levels add, so the chip's limit is shared
-between the top and the block. The top's grid must deliver the supply to the block's M9
-pins with a drop no larger than the chip's limit less the block's own figure, which the
-README gives once sign-off has run.
-
-Test
-----
-
-* The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``,
-  on the south edge.
-* In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
-* In shift both are 1, both clocks run at 10 ns, and the tester holds both resets
-  inactive. The port budgets in shift are 4 ns of the 10 ns period, in and out.
-* There are 16 chains. Chains 0 to 14 are on ``core_clk`` and chain 15 on ``fab_clk``.
-  The scan flops have only an inverted output, so each chain inverts between flops.
-* In ``scan_mode`` each domain's reset comes straight from its port and bypasses the reset
-  synchronizer, so the tester controls both resets.
-* The flow writes the order of every chain, flop by flop, with its results.
-
-Views
------
+Each budget is the neighbour's share of the period, counted from the mean clock arrival
+at the block's registers (the specification, section Timing budgets). The block meets the
+rest. Every minimum delay is 0, so no neighbour's output may change before that mean
+arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the layout
-   * - LEF
-     - the abstract for placement and routing at the top
-   * - Liberty
-     - a timing model at SS and one at FF
-   * - netlist
-     - the final Verilog netlist
-   * - SPEF
-     - the extracted parasitics
-   * - SDC
-     - the constraints of the modes ``func`` and ``shift``
+   * - ports
+     - clock
+     - neighbour
+     - input delay, max
+     - output delay, max
+   * - ``chan_valid``, ``chan_data``
+     - ``core_clk``
+     - channelizer
+     - 400 ps
+     -
+   * - ``rpt_valid``, ``rpt_last``, ``rpt_data``
+     - ``core_clk``
+     - equalizer
+     -
+     - 450 ps
+   * - ``rpt_ready``
+     - ``core_clk``
+     - equalizer
+     - 550 ps
+     -
+   * - ``fab_*``
+     - ``fab_clk``
+     - MAC
+     - 1.1 ns
+     - 1.1 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - tester
+     - 400 ps
+     - 450 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``fab_clk``
+     - tester
+     - 400 ps
+     - 450 ps
 
-``make views`` builds the views from the final database of the flow. ``make signoff``
-runs the flow to GDS and then the sign-off command on the result. A set of views is valid
-for integration only when it matches a clean sign-off run. Timing through the memories
-rests on a typical-only memory model, so those figures are estimates.
+In ``shift`` every port has 4 ns of the 10 ns period, in and out. Every input is assumed
+to be driven by ``BUFx2_ASAP7_75t_R`` or stronger, and every output to see no more than
+10 fF with its wire. The integrator must therefore make sure of the following.
+
+* The channelizer's clock-to-output and its wire to the west pins fit within 400 ps.
+* The path from the east pins to the equalizer's registers fits within 450 ps, and the
+  equalizer drives ``rpt_ready`` from its own register within 550 ps.
+* The MAC side of the fabric streams fits within 1.1 ns of the 2.0 ns period, both ways.
+
+Hand-off constraints
+--------------------
+
+The hand-off SDC of each mode is the sign-off SDC of that mode with every port delay
+turned into a number. It keeps the clocks, the uncertainties, the derates, the driving
+cell and load, the case analysis, and every exception with its reason. It sources
+nothing, so it needs neither the sign-off helper nor the clock tree.
+
+The numbers are taken at SS, the corner of the budgets. The mean SS arrival of the
+port's clock is added to each input budget and taken from each output budget, so the
+files time the ports correctly at SS with the clocks propagated. We chose numbers over a
+``-reference_pin``, which exists only in the netlist, because a top that uses the
+Liberty model can read numbers too.
+
+At another corner the mean arrival is earlier (table above). Read there, the SS numbers
+make input setup and output hold pessimistic, and input hold and output setup optimistic,
+each by the difference of the two arrivals. To time the block at that corner, add the
+difference (that corner's arrival less the SS one, a negative figure) to each input delay
+and take it from each output delay. Sign-off itself times every corner against that
+corner's own arrival.
+
+In ``shift`` OpenSTA passes no clock through a clock gate whose SE pin is held at 1. With
+the file as written it therefore leaves the gated registers unclocked, and the ``shift``
+arrivals above are those of the other registers. A tool that passes the clock there
+times them all. To time them in OpenSTA, hold SE at the scan flops instead of at
+``scan_en``, as the views' own checks do.
+
+Power
+-----
+
+Sign-off computes the power at SS with the activity of the workload run of the testbench
+on the final netlist. In run clean-l3b it is 61.9 mW, of which 38.9 mW is the nine
+memories. The memory figure includes 1.5 mW that sign-off adds to each memory's Liberty
+figure, the figure that the specification assumes for each memory (section Power grid).
+The memory share of the total is therefore an estimate.
+
+The block's static drop, from its M9 pins to its cells, is held to 3% of the supply on
+each rail at SS. It measured 1.09% (6.9 mV) in run clean-l3b. In the chip the drops of
+the levels add, so the top's grid must deliver the supply to the block's M9 pins with a
+drop no larger than the chip's limit less the block's share of 3%.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - control
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_mode``
+     - 0
+     - 1
+   * - ``core_rst_n``, ``fab_rst_n``
+     - free
+     - held inactive (1) by the tester
+   * - ``core_clk``, ``fab_clk``
+     - 1.0 ns, 2.0 ns
+     - 10 ns (100 MHz) each
+
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on
+``core_clk`` and chain 15 on ``fab_clk``. The scan flops have only an inverted output, so
+each chain inverts between flops. In ``scan_mode`` each domain's reset comes straight from
+its port and bypasses the reset synchronizer, so the tester controls both resets. The
+longest chain sets the shift length. The flow writes the order of every chain, flop by
+flop, with its results.
+
+.. include:: generated/scan_chains.rst
 
 What the MAC must do
 --------------------
@@ -158,6 +300,21 @@ The equalizer should accept the report promptly. While ``rpt_ready`` is low the 
 burst's passes wait, and a start time that comes while a captured burst waits is rejected
 as an overrun.
 
+Estimates and what was not run
+------------------------------
+
+* Memory timing and memory power rest on the typical-only ``fakeram7_256x32`` view (timing
+  derated by 10%, power raised by 1.5 mW per memory), so every figure through a memory is
+  an estimate.
+* The Liberty models were checked for their pins and arcs, and against each other for
+  corner order. They were not compared with flat timing of the netlist at the top.
+* The hand-off constraints were checked to read cleanly on the netlist and on the
+  database, to give both delays to every port other than the clocks, resets and scan
+  controls, to leave no endpoint unconstrained, and to state the mean SS arrival that the
+  database gives. Port slack with them was not compared with sign-off's.
+* ``fab_clk`` insertion delay and skew have no cap and are given only as the mean arrival
+  above.
+
 Known limits
 ------------
 
@@ -166,6 +323,5 @@ Known limits
   the last update is of that order, and it grows with the size of the frequency indices
   (the specification, section Newton solver).
 * The matrices assume that the two reference polarizations are uncorrelated, as above.
-* The measured figures (timing at each corner, insertion delay and skew, power, static
-  drop and the report cycles of the workload run), and whatever is still open, are in the
-  README and the run records.
+* The measured figures of each run, and whatever is still open, are in the README and the
+  run records.
