@@ -914,8 +914,11 @@ The static drop is held to 3% of the supply on each rail at SS, which is 18.9 mV
 Clock tree
 ----------
 
-``core_clk`` gets one tree from its pin at the middle of the west edge, built with LVT
-buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``).
+``core_clk`` gets one tree from its pin at the middle of the west edge, built with SLVT
+buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``). The port buffers, the clock-gate copies
+(``ICGx8DC``), the leaf buffers and the trim buffers are SLVT as well. They are about 800
+cells, under one percent of the block against the 25% SLVT share. In run cts-order they
+took 54 ps (14%) off the insertion delay at SS, on estimated parasitics.
 
 * The tree builder would give the memories a macro tree of their own, clocked well ahead
   of the registers around them. Their clock pins are therefore taken off the net before
@@ -924,9 +927,12 @@ buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``).
 * The builder balances gated against free branches coarsely, so the gates are shaped
   first: nested gates are flattened (the inner gate takes its parent's clock and both
   enables), and every gate is cloned by location until each copy drives at most 24
-  sinks within 20 um. The copies are the builder's leaves. The ungated flops are grouped
-  under leaf buffers of their own, a BUFx16f drives each clock pin, and leaf groups that
-  arrive more than 70 ps ahead of the latest sink get a trim buffer.
+  sinks within 20 um. The copies are the builder's leaves. A BUFx16f drives each clock
+  pin. The ungated flops are grouped under leaf buffers of their own, and the tree that
+  the builder made for them is removed with its dummy loads. Each of these leaf buffers
+  goes on the least loaded gate clock net within 20 um of the nearest, because the
+  builder balanced its leaf nets without them. Leaf groups that arrive more than 70 ps
+  ahead of the latest sink get a trim buffer.
 * Clock wires are estimated on M5 (19 ohm/um instead of the platform's 51 ohm/um).
 * The insertion delay is held to 350 ps and the skew to 80 ps over every sink, memories
   included, at SS and at FF. With that skew every register, and so every port register,
@@ -963,6 +969,13 @@ The block is full scan.
   through the west half of its strip and back south through the east half, so that both
   of its ports sit on the south edge under its strip. Chain 15 holds every fabric flop,
   so its length is set by the fabric side.
+* Once the clock tree is built and trimmed, each chain is ordered again, with the same
+  flops and ports. It passes through one leaf group (the flops of one clock-gate copy or
+  leaf buffer) at a time, in the order of the first stitch. Of the next four groups it
+  takes the one that costs least in wire plus 1 um for every ps by which that group's
+  first flop is clocked after the flop before it. A link from an early leaf to a late
+  one is then rare. Most links still take one hold buffer, because of the 20 ps hold
+  margin. The list of chains in the results is rewritten in this order.
 * No chain ends on the first stage of a synchronizer, whose output would then reach a
   port. If it would, the last flop that is not such a stage is moved to the end.
 * In ``scan_mode`` each domain's reset comes straight from its port, so that the tester

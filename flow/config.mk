@@ -77,14 +77,17 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 # given, so that the tree builder leaves the leaf nets of the cloned clock
 # gates alone (cts_pre.tcl).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -clk_nets {core_clk fab_clk}
-export CTS_GATE_CELL          = ICGx8DC_ASAP7_75t_L
+# The clock cells are SLVT, to shorten the insertion delay. They are about 800
+# cells, well inside the SLVT share.
+export CTS_PORT_CELL          = BUFx16f_ASAP7_75t_SL
+export CTS_GATE_CELL          = ICGx8DC_ASAP7_75t_SL
 export CTS_GATE_FANOUT        = 24
 export CTS_GROUP_SPAN         = 20
-export CTS_LEAF_CELL          = BUFx12f_ASAP7_75t_L
-export CTS_TRIM_CELL          = BUFx4f_ASAP7_75t_L
+export CTS_LEAF_CELL          = BUFx12f_ASAP7_75t_SL
+export CTS_TRIM_CELL          = BUFx4f_ASAP7_75t_SL
 export CTS_TRIM_STEP          = 20
 export CTS_TRIM_WINDOW        = 70
 export HOLD_SLACK_MARGIN      = 20

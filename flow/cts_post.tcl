@@ -12,7 +12,7 @@ foreach port {core_clk fab_clk} {
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set x [expr { min(max($x, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu) / double($dbu) }]
   set y [expr { min(max($y, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu) }]
-  insert_buffer -net [get_nets $port] -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
+  insert_buffer -net [get_nets $port] -buffer_cell $::env(CTS_PORT_CELL) -location [list $x $y] \
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
 
@@ -35,7 +35,7 @@ proc clock_source { net } {
 # The tree builder gives the ungated registers a tree of their own, balanced
 # against the gates by a chain of delay buffers and with long leaf wires. They
 # are regrouped here by location, each group under a leaf buffer that hangs on
-# the gates' tree beside the nearest gate, so that they see the arrival of the
+# the gates' tree beside a nearby gate, so that they see the arrival of the
 # gated registers. Each memory clock pin gets a leaf buffer of its own.
 set ::core_gates {}
 set free_sinks {}
@@ -52,16 +52,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc nearest_gate_clock { x y } {
-  set best ""
+# The tree builder balanced its leaf nets without these buffers. Each one
+# therefore goes on the clock net, among the gates within CTS_GROUP_SPAN of the
+# nearest, that has the fewest loads, so that no leaf net of the tree takes
+# several of them.
+proc leaf_clock_net { x y } {
+  set candidates {}
   foreach gate $::core_gates {
-    set distance [expr { abs([lindex $gate 0] - $x) + abs([lindex $gate 1] - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best [lindex $gate 2]
-      set best_distance $distance
+    lappend candidates [list [expr { abs([lindex $gate 0] - $x) + abs([lindex $gate 1] - $y) }] [lindex $gate 2]]
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  set reach [expr { [lindex $candidates 0 0] + $::cts_group_span }]
+  set best ""
+  foreach candidate $candidates {
+    if { [lindex $candidate 0] > $reach } {
+      break
+    }
+    set net [[[lindex $candidate 1] findITerm CLK] getNet]
+    set loads [llength [$net getITerms]]
+    if { $best eq "" || $loads < $best_loads } {
+      set best $net
+      set best_loads $loads
     }
   }
-  return [[$best findITerm CLK] getNet]
+  return $best
 }
 
 set groups [split_sinks $free_sinks $::env(CTS_GATE_FANOUT)]
@@ -84,23 +98,46 @@ foreach group $groups {
     $iterm connect $net
   }
   place_at_centroid $leaf $group
-  [$leaf findITerm A] connect [nearest_gate_clock {*}[centre $leaf]]
+  [$leaf findITerm A] connect [leaf_clock_net {*}[centre $leaf]]
   incr index
 }
 puts "Ungated sinks regrouped: [llength $free_sinks] registers and\
   [llength $::memory_clock_pins] memories under $index leaf buffers"
 
-# The register tree that fed them is left without loads.
+# The register tree that fed them is left with only the builder's dummy loads
+# (clkload), which would keep it on the root. A tree buffer whose net has no
+# other load goes, with its dummies.
 set removed 0
 set found 1
 while { $found } {
   set found 0
+  set buffers {}
   foreach inst [$block getInsts] {
-    if { ![regexp {^(clkbuf|delaybuf)_} [$inst getName]] } {
+    if { [regexp {^(clkbuf|delaybuf)_} [$inst getName]] } {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] } {
       continue
     }
-    set net [[$inst findITerm Y] getNet]
-    if { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set dummies {}
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [string match clkload* [[$iterm getInst] getName]] } {
+        lappend dummies [$iterm getInst]
+      } else {
+        set loaded 1
+      }
+    }
+    if { !$loaded } {
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
       incr removed
@@ -204,6 +241,175 @@ set ::clock_tree_built 1
 sta::clear_sta
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SCAN ORDER
+# The chains were stitched by location at global placement, before the gates
+# were cloned, so neighbours in a chain often hung on different leaves, and a
+# link from an early leaf to a late one took several hold buffers. Each chain
+# keeps its flops and its ports but now runs leaf group by leaf group, in the
+# order of the placement stitch. Of the next few groups it takes the one that
+# costs least in wire plus a penalty for every ps that its first flop is
+# clocked after the flop it follows.
+set ::scan_window 4        ;# groups looked ahead
+set ::scan_rise_cost 1.0   ;# um of wire per ps of later arrival
+
+proc is_scan_flop { inst } {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Scan input pins on a net, looking through buffers that repair added.
+proc scan_inputs { net { depth 0 } } {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI" } {
+      lappend inputs $iterm
+    } elseif { $depth < 3 && [string match BUF* [[$inst getMaster] getName]] } {
+      lappend inputs {*}[scan_inputs [[$inst findITerm Y] getNet] [expr { $depth + 1 }]]
+    }
+  }
+  return $inputs
+}
+
+proc scan_order { flops } {
+  set half [expr { [llength $flops] / 2 }]
+  set groups [dict create]
+  set index 0
+  foreach inst $flops {
+    set clock [$inst findITerm CLK]
+    set arrival [clock_arrival $clock]
+    if { $arrival eq "" } {
+      set arrival 0.0
+    }
+    set key [list [[$clock getNet] getName] [expr { $index < $half }]]
+    dict lappend groups $key [concat [centre $inst] $arrival $index $inst]
+    incr index
+  }
+  set remaining {}
+  dict for {key members} $groups {
+    set position [tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]]
+    lappend remaining [list [expr { double($position) / [llength $members] }] $members]
+  }
+  set remaining [lsort -real -index 0 $remaining]
+
+  set order {}
+  set last ""
+  while { [llength $remaining] } {
+    set best 0
+    if { $last ne "" } {
+      set best_cost ""
+      for { set choice 0 } { $choice < min($::scan_window, [llength $remaining]) } { incr choice } {
+        set first [lindex $remaining $choice 1 0]
+        set wire [expr { (abs([lindex $first 0] - [lindex $last 0]) + abs([lindex $first 1] - [lindex $last 1])) \
+          / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+        set cost [expr { $wire + $::scan_rise_cost * max(0.0, [lindex $first 2] - [lindex $last 2]) }]
+        if { $best_cost eq "" || $cost < $best_cost } {
+          set best $choice
+          set best_cost $cost
+        }
+      }
+    }
+    set members [lindex $remaining $best 1]
+    set remaining [lreplace $remaining $best $best]
+    foreach member $members {
+      lappend order [lindex $member 4]
+    }
+    set last [lindex $members end]
+  }
+
+  # A chain must not end on the first stage of a synchronizer.
+  for { set index [expr { [llength $order] - 1 }] } { $index > 0 } { incr index -1 } {
+    if { ![regexp {meta_q} [[lindex $order $index] getName]] } {
+      break
+    }
+  }
+  set inst [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $inst]]
+}
+
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "# generated by flow/cts_post.tcl; shift order from scan_in, each stage inverts"
+puts $chain_file "# chain clock scan_in scan_out length, then one flop a line"
+set lengths {}
+for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  # Tail: the pin that takes the last flop's output towards scan_out.
+  set tail $scan_out
+  set net [$scan_out getNet]
+  while { [set driver [net_driver $net]] ne "NULL" && ![is_scan_flop $driver] } {
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+  }
+  if { $driver eq "NULL" } {
+    utl::error FLW 940 "scan_out\[$chain\] is not driven by a scan flop"
+  }
+  set last_flop $driver
+
+  # Trace from scan_in.
+  set inputs [scan_inputs [$scan_in getNet]]
+  if { [llength $inputs] != 1 } {
+    utl::error FLW 941 "scan_in\[$chain\] reaches [llength $inputs] scan inputs"
+  }
+  set head [[lindex $inputs 0] getNet]
+  set flops {}
+  set links {}
+  while { 1 } {
+    set inst [[lindex $inputs 0] getInst]
+    lappend flops $inst
+    lappend links [[lindex $inputs 0] getNet]
+    if { $inst eq $last_flop } {
+      break
+    }
+    set inputs [scan_inputs [[$inst findITerm QN] getNet]]
+    if { [llength $inputs] != 1 || [llength $flops] > 100000 } {
+      utl::error FLW 942 "chain $chain forks or breaks after [$inst getName]"
+    }
+  }
+
+  set order [scan_order $flops]
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+  set net $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  if { [$tail getNet] ne $net } {
+    $tail disconnect
+    $tail connect $net
+  }
+
+  # Buffers that repair put on old links are left without loads.
+  foreach net $links {
+    while { $net ne $head && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      set driver [net_driver $net]
+      if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+
+  set clock [expr { $chain < $::env(SCAN_CHAINS) - $::env(SCAN_FABRIC_CHAINS) ? "core_clk" : $::env(SCAN_FABRIC_CLOCK) }]
+  puts $chain_file "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+  foreach inst $order {
+    puts $chain_file [string map {\\ ""} [$inst getName]]
+  }
+  lappend lengths [llength $order]
+}
+close $chain_file
+puts "Scan chains ordered by leaf group: lengths $lengths"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -160,6 +160,17 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock
      - 12,787 (58.5%)
      - `clean-l3b`_
+   * - cts-order
+     - 23eb7b3 with uncommitted changes
+     - clock tree on clean-l3's placement, four variants; the last (D) kept and taken
+       through global route
+     - +0.4
+     - 0
+     - +17.0 (clock tree)
+     - 0
+     -
+     - 12,557
+     - `cts-order`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -174,6 +185,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _signoff-l3-eco: signoff-l3-eco.rst
 .. _clean-l3: clean-l3.rst
 .. _clean-l3b: clean-l3b.rst
+.. _cts-order: cts-order.rst
 
 RTL freeze
 ----------
