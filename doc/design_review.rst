@@ -239,3 +239,97 @@ changes the solver, so its row gives the case that shows it.
      - None in the block: references whose polarizations are orthogonal remove it, and
        the integration notes ask the MAC for them.
      - model ``test_pass_to_pass_rotation`` (orthogonal references)
+
+Review of the floorplan, clock tree and scan changes
+----------------------------------------------------
+
+The 1.2:1 die, the memory row rule, the clock tree with SLVT cells and enable trees, and
+the scan order after the tree were reviewed in the same way before the rebuild, against
+the requirements and the changed Floorplan, Power grid, Clock tree and Scan sections.
+The review recomputed the outline (core 27,459 um2, 561 rows, die 29,125 um2 at exactly
+1.2:1), the memory row positions and the pin counts, and found them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The SLVT clock cells were given as about 800 cells, under one percent; at 9,948
+       sinks and leaves of 24 they are over 400 leaves alone and nearer 2% of the cells.
+     - minor
+     - The specification gives the measured share instead (10.2% to 11.4%).
+     - sign-off's Vt mix and the own check ``vt_mix`` on the rebuild
+   * - C2
+     - With a 20 ps hold margin most scan links still take a hold buffer, which adds
+       cells and area after the outline was frozen.
+     - minor
+     - None: the margin is kept, because sign-off's hold at FF is the limit and the
+       margin covers the difference between the flow's and sign-off's parasitics. The
+       hold buffers and their area are recorded before and after the new order.
+     - run ``cts-order``; utilization in the rebuild's record
+   * - C3
+     - With the packed row the columns above lanes 0, 1 and 2 are 45, 45 and 27 um wide,
+       so lane 2 would be much denser than the others if it stayed over its memories.
+     - minor
+     - None: the lanes are not fenced, and placement spreads every lane over the width
+       above the row; the packed row gave less wirelength and congestion than a spread
+       one.
+     - run ``floor-l3``; the layout picture of the rebuild
+   * - C4
+     - The chain-end rule was stated for the first stitch only; after the second
+       ordering a first synchronizer stage could end a chain.
+     - serious
+     - The rule is applied after both orderings, and the specification says so.
+     - sign-off's crossings check and the own check ``scan_shift`` on the rebuild
+   * - C5
+     - The insertion delay margin rests on estimated clock wires on M5.
+     - minor
+     - None in the plan: the routed insertion and skew are measured at SS and FF.
+     - the own check ``clock_report`` on the rebuild
+   * - C6
+     - It is unclear whether sign-off adds the 1.5 mW per memory on top of the memory's
+       own Liberty power.
+     - minor
+     - The specification gives both parts, and the IR drop is judged with the sum.
+     - sign-off's power and IR checks on the rebuild
+   * - C7
+     - Memory timing, and the skew and insertion figures that include the memory clock
+       pins, rest on the typical-only memory view, so FF hold at the memories is
+       optimistic.
+     - minor
+     - Such figures are marked as estimates in the README and the integration notes; the
+       memory arcs carry the 10% derate that sign-off applies.
+     - sign-off's timing check, with the derate
+   * - C8
+     - The power grid's widths and pitches are fixed without a bounded power estimate.
+     - minor
+     - None: the grid is judged by the measured static drop at the signed-off power.
+     - sign-off's IR check on the rebuild
+   * - C9
+     - The block's share of the IR-drop limit is not stated for the parent grid.
+     - minor
+     - The integration notes give the block's measured drop against the limit.
+     - integration notes
+   * - C10
+     - Chains are cut by flop count, not by the pin strips, so a port need not sit under
+       its chain; chain 15's ports are far from the fabric flops.
+     - minor
+     - None: the ports stay on the south edge for the tester; the link wires are buffered
+       and timed in shift mode.
+     - sign-off's timing check in ``shift`` mode
+   * - C11
+     - CI stops at global placement, and the chains must exist there.
+     - minor
+     - None needed: the first stitch runs at global placement, and the shift constraints
+       time the scan ports.
+     - ``make ci`` (floorplan and scan check at global placement)
+   * - C12
+     - Which clock pin the BUFx16f drives, and its Vt, was not said.
+     - minor
+     - The specification names the clock ports and SLVT.
+     - the own check ``vt_mix``

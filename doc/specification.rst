@@ -972,8 +972,8 @@ Clock tree
 
 ``core_clk`` gets one tree from its pin at the middle of the west edge, built with SLVT
 buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``). The port buffers, the clock-gate copies
-(``ICGx8DC``), the leaf buffers and the trim buffers are SLVT as well. They are about 800
-cells, under one percent of the block against the 25% SLVT share. In run cts-order they
+(``ICGx8DC``), the leaf buffers and the trim buffers are SLVT as well. In run cts-order
+they raised the SLVT share from 10.2% to 11.4% of the cells, against the 25% cap, and
 took 54 ps (14%) off the insertion delay at SS, on estimated parasitics.
 
 * The tree builder would give the memories a macro tree of their own, clocked well ahead
@@ -983,8 +983,8 @@ took 54 ps (14%) off the insertion delay at SS, on estimated parasitics.
 * The builder balances gated against free branches coarsely, so the gates are shaped
   first: nested gates are flattened (the inner gate takes its parent's clock and both
   enables), and every gate is cloned by location until each copy drives at most 24
-  sinks within 20 um. The copies are the builder's leaves. A BUFx16f drives each clock
-  pin. The ungated flops are grouped under leaf buffers of their own, and the tree that
+  sinks within 20 um. The copies are the builder's leaves. An SLVT ``BUFx16f`` at each
+  clock port drives the root of its tree. The ungated flops are grouped under leaf buffers of their own, and the tree that
   the builder made for them is removed with its dummy loads. Each of these leaf buffers
   goes on the least loaded gate clock net within 20 um of the nearest, because the
   builder balanced its leaf nets without them. Leaf groups that arrive more than 70 ps
@@ -1039,7 +1039,8 @@ The block is full scan.
   one is then rare. Most links still take one hold buffer, because of the 20 ps hold
   margin. The list of chains in the results is rewritten in this order.
 * No chain ends on the first stage of a synchronizer, whose output would then reach a
-  port. If it would, the last flop that is not such a stage is moved to the end.
+  port. If it would, the last flop that is not such a stage is moved to the end, at the
+  first stitch and again after the second ordering.
 * In ``scan_mode`` each domain's reset comes straight from its port, so that the tester
   controls the resets.
 * Shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1.
