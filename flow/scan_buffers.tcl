@@ -2,6 +2,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# The chains were just restitched in the database, so the parasitics are
+# estimated again before the buffers go in.
+estimate_parasitics -placement
+
 # Place for a buffer at a port, kept a micron inside the core.
 proc port_location { bterm } {
   set block [ord::get_db_block]
