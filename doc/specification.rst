@@ -987,8 +987,8 @@ took 54 ps (14%) off the insertion delay at SS, on estimated parasitics.
   clock port drives the root of its tree. The ungated flops are grouped under leaf buffers of their own, and the tree that
   the builder made for them is removed with its dummy loads. Each of these leaf buffers
   goes on the least loaded gate clock net within 20 um of the nearest, because the
-  builder balanced its leaf nets without them. Leaf groups that arrive more than 70 ps
-  ahead of the latest sink get a trim buffer.
+  builder balanced its leaf nets without them. Leaf groups that arrive more than 55 ps
+  ahead of the latest sink get trim buffers, as far as their own latest sink allows.
 * The copies of a gate share its enable, which then spans the gate's whole register
   group. The enable pins are grouped by location, at most 8 within 40 um, each group
   behind a ``BUFx6f`` at its centre, level by level with twice the span, and the last

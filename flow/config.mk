@@ -92,7 +92,9 @@ export CTS_ENABLE_SPAN        = 40
 export CTS_LEAF_CELL          = BUFx12f_ASAP7_75t_SL
 export CTS_TRIM_CELL          = BUFx4f_ASAP7_75t_SL
 export CTS_TRIM_STEP          = 20
-export CTS_TRIM_WINDOW        = 70
+# Gate clock pins are sinks, and each arrives a gate delay ahead of its own
+# registers, so the window is well inside the 70 ps skew that the tree aims at.
+export CTS_TRIM_WINDOW        = 55
 export SCAN_ENABLE_FANOUT     = 24
 export SCAN_ENABLE_SPAN       = 20
 export HOLD_SLACK_MARGIN      = 20
