@@ -244,3 +244,62 @@ What was not done
   started. No command changed.
 * ``scan_chains.txt`` is read by no script (the shift simulation traces the netlist), so
   only its format was checked.
+
+On the rebuild's floorplan
+--------------------------
+
+The scan order and the clock cells of run D were merged with the 1.2:1 die and the
+gate-enable trees of run ``floor-l3`` and with the scan port buffers and scan enable
+leaves built after the tree (``flow/scan_buffers.tcl``), and the clock tree stage ran at
+8 threads in the working build (commit 69353d2). The first attempt stopped in
+``insert_buffer`` (``[ERROR EST-0104] inconsistent parasitics state``) on the database
+that the reorder had edited; the scan buffer script now estimates the parasitics again
+first. Measured alike (platform's clock wire estimate, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D, old die
+     - merged, trim window 70 ps
+     - E, trim window 55 ps
+   * - hold buffers (RSZ-0032)
+     - 8,655
+     - 8,614
+     - 8,622
+   * - trim buffers
+     -
+     - 8
+     - 339
+   * - insertion, SS / FF
+     - 324.2 / 237.9
+     - 334.7 / 253.0
+     - 334.7 / 253.0
+   * - skew, SS / FF
+     - 81.0 / 70.5
+     - 105.6 / 99.0
+     - 93.3 / 91.1
+   * - flow's setup / hold slack
+     - -10.1 / +17.0
+     - -1.3 / +19.3
+     - +0.8 / +19.6
+
+On the merged database the latest sinks are ungated registers of the packet unit and the
+capture unit (``u_packet.cfg_freq[20]`` at 334.7 ps), behind a tree leaf buffer that
+drives ten loads and 57 fF, 101.8 ps on this estimate. The earliest are gate clock pins
+(``_104415__clone5/CLK`` at 229.1 ps), which precede their own registers by the gate's
+delay. The trim then stopped short, because with a window of 70 ps nothing was more than
+70 ps ahead of the latest sink by its own estimate (clock wires on M5)::
+
+   Skew trim 1: sinks from 215.4 to 283.1 ps at the slow corner
+   Skew trim buffers: 8
+
+With the window at 55 ps (run E, ``CTS_TRIM_WINDOW=55`` on the make command line, 6
+threads) three rounds added 339 buffers::
+
+   Skew trim 2: sinks from 221.8 to 283.1 ps at the slow corner
+   Skew trim buffers: 339
+
+Run E is what the scripts now build (commit ed018ca), and the rebuild measures its routed
+insertion and skew. The late tail behind the loaded tree leaves of the control units is
+not fixed by the trim; it is the next thing to work on if the routed skew misses 70 ps.
