@@ -84,8 +84,13 @@ puts "Scan enable nets over the bound: [expr { [llength $split_nets] / 2 }]"
 step_done scan_enable_slew
 
 # SCAN PORTS WITHOUT A BUFFER
-# Every scan port net that reaches logic needs a buffer of its own at the port.
+# Every scan port net that reaches logic needs a buffer of its own at the
+# port: a scan_in port drives only a buffer's input, and a scan_out port is
+# driven only by a buffer's output. A scan_in port whose net is driven by a
+# buffer's output as well has that buffer the wrong way round, and the
+# buffer's two pins are swapped.
 set bare_ports {}
+set reversed_buffers {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if { ![string match scan_in* $port] && ![string match scan_out* $port] } {
@@ -94,18 +99,27 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set iterms [$net getITerms]
   if { [llength $iterms] == 1 && [llength [$net getBTerms]] == 1 } {
-    set load [[lindex $iterms 0] getInst]
-    if { [string match BUF* [[$load getMaster] getName]] } {
-      continue
+    set iterm [lindex $iterms 0]
+    set buffer [$iterm getInst]
+    if { [string match BUF* [[$buffer getMaster] getName]] } {
+      set is_input [expr { [$bterm getIoType] eq "INPUT" }]
+      if { $is_input && [$iterm isInputSignal] || !$is_input && [$iterm isOutputSignal] } {
+        continue
+      }
+      if { $is_input } {
+        lappend reversed_buffers $buffer
+        continue
+      }
     }
   }
   lappend bare_ports $bterm
 }
+puts "Scan port buffers the wrong way round: [llength $reversed_buffers]"
 puts "Scan ports without a buffer: [llength $bare_ports]"
 
 # NOTHING TO FIX
 # The routed database is written out unchanged, with no new routing.
-if { [llength $split_nets] == 0 && [llength $bare_ports] == 0 } {
+if { [llength $split_nets] == 0 && [llength $bare_ports] == 0 && [llength $reversed_buffers] == 0 } {
   puts "ECO: nothing to fix, 6_final written as 7_eco"
   orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
@@ -129,6 +143,19 @@ proc buffer_inst { buffer } {
 }
 
 # SCAN PORT BUFFERS
+foreach buffer $reversed_buffers {
+  set input [$buffer findITerm A]
+  set output [$buffer findITerm Y]
+  set port_net [$output getNet]
+  set load_net [$input getNet]
+  $input disconnect
+  $output disconnect
+  $input connect $port_net
+  $output connect $load_net
+  lappend touched_nets [$port_net getName] [$load_net getName]
+  puts "Port buffer [$buffer getName] turned round (nets [$port_net getName], [$load_net getName])"
+}
+
 foreach bterm $bare_ports {
   set port [$bterm getName]
   set net [$bterm getNet]
@@ -139,8 +166,14 @@ foreach bterm $bare_ports {
   set y [expr { min(max($y, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu) }]
   set base [string map {[ _ ] ""} $port]
   lappend touched_nets [$net getName]
-  set buffer [insert_buffer -load_pins [get_ports $port] -buffer_cell BUFx4f_ASAP7_75t_L \
-    -location [list $x $y] -buffer_name ${base}_port_buffer -net_name ${base}_port]
+  # An input port drives the buffer, an output port is its load.
+  if { [$bterm getIoType] eq "INPUT" } {
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name ${base}_port_buffer -net_name ${base}_port]
+  } else {
+    set buffer [insert_buffer -load_pins [get_ports $port] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name ${base}_port_buffer -net_name ${base}_port]
+  }
   lappend new_cells [buffer_inst $buffer]
   puts "Port buffer [[buffer_inst $buffer] getName] on $port (net [$net getName])"
 }

@@ -22,24 +22,33 @@ proc port_location { bterm } {
 # SCAN PORT BUFFERS
 # Once the chains are stitched, a chain's last flop can drive its scan_out
 # port and its own functional loads on one net, and a scan_in port can reach a
-# flop without a buffer. Each such port gets a buffer of its own at the port.
+# flop without a buffer. Each such port gets a buffer of its own at the port:
+# a scan_in port drives only the buffer's input, and a scan_out port is driven
+# only by the buffer's output.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if { ![string match scan_in* $port] && ![string match scan_out* $port] } {
     continue
   }
+  set is_input [expr { [$bterm getIoType] eq "INPUT" }]
   set net [$bterm getNet]
   set iterms [$net getITerms]
   if { [llength $iterms] == 1 && [llength [$net getBTerms]] == 1 } {
-    set other [[lindex $iterms 0] getInst]
-    if { [string match BUF* [[$other getMaster] getName]] } {
+    set iterm [lindex $iterms 0]
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]]
+         && ($is_input && [$iterm isInputSignal] || !$is_input && [$iterm isOutputSignal]) } {
       continue
     }
   }
   set base [string map {[ _ ] ""} $port]
-  insert_buffer -load_pins [get_ports $port] -buffer_cell BUFx4f_ASAP7_75t_L \
-    -location [port_location $bterm] -buffer_name ${base}_port_buffer -net_name ${base}_port
+  if { $is_input } {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [port_location $bterm] -buffer_name ${base}_port_buffer -net_name ${base}_port
+  } else {
+    insert_buffer -load_pins [get_ports $port] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [port_location $bterm] -buffer_name ${base}_port_buffer -net_name ${base}_port
+  }
   incr port_buffers
 }
 puts "Scan port buffers: $port_buffers"
