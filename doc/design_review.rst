@@ -263,7 +263,7 @@ The review recomputed the outline (core 27,459 um2, 561 rows, die 29,125 um2 at 
        sinks and leaves of 24 they are over 400 leaves alone and nearer 2% of the cells.
      - minor
      - The specification gives the measured share instead (10.2% to 11.4%).
-     - sign-off's Vt mix and the own check ``vt_mix`` on the rebuild
+     - the own check ``vt_mix`` (11.6% in run ``rebuild-l3``)
    * - C2
      - With a 20 ps hold margin most scan links still take a hold buffer, which adds
        cells and area after the outline was frozen.
@@ -271,7 +271,7 @@ The review recomputed the outline (core 27,459 um2, 561 rows, die 29,125 um2 at 
      - None: the margin is kept, because sign-off's hold at FF is the limit and the
        margin covers the difference between the flow's and sign-off's parasitics. The
        hold buffers and their area are recorded before and after the new order.
-     - run ``cts-order``; utilization in the rebuild's record
+     - runs ``cts-order`` and ``rebuild-l3`` (8,794 hold buffers, 57.9% utilization)
    * - C3
      - With the packed row the columns above lanes 0, 1 and 2 are 45, 45 and 27 um wide,
        so lane 2 would be much denser than the others if it stayed over its memories.
@@ -279,24 +279,25 @@ The review recomputed the outline (core 27,459 um2, 561 rows, die 29,125 um2 at 
      - None: the lanes are not fenced, and placement spreads every lane over the width
        above the row; the packed row gave less wirelength and congestion than a spread
        one.
-     - run ``floor-l3``; the layout picture of the rebuild
+     - run ``floor-l3``; the layout picture of run ``rebuild-l3``
    * - C4
      - The chain-end rule was stated for the first stitch only; after the second
        ordering a first synchronizer stage could end a chain.
      - serious
      - The rule is applied after both orderings, and the specification says so.
-     - sign-off's crossings check and the own check ``scan_shift`` on the rebuild
+     - sign-off's crossings check (passed in run ``rebuild-l3``) and the own check
+       ``scan_shift`` (failed there on the backwards ``scan_in`` buffers, not on a chain end)
    * - C5
      - The insertion delay margin rests on estimated clock wires on M5.
      - minor
      - None in the plan: the routed insertion and skew are measured at SS and FF.
-     - the own check ``clock_report`` on the rebuild
+     - the own check ``clock_report`` (273.8 and 63.5 ps at SS in run ``rebuild-l3``)
    * - C6
      - It is unclear whether sign-off adds the 1.5 mW per memory on top of the memory's
        own Liberty power.
      - minor
      - The specification gives both parts, and the IR drop is judged with the sum.
-     - sign-off's power and IR checks on the rebuild
+     - sign-off's power and IR checks (63.4 mW, 1.44% in run ``rebuild-l3``)
    * - C7
      - Memory timing, and the skew and insertion figures that include the memory clock
        pins, rest on the typical-only memory view, so FF hold at the memories is
@@ -309,7 +310,7 @@ The review recomputed the outline (core 27,459 um2, 561 rows, die 29,125 um2 at 
      - The power grid's widths and pitches are fixed without a bounded power estimate.
      - minor
      - None: the grid is judged by the measured static drop at the signed-off power.
-     - sign-off's IR check on the rebuild
+     - sign-off's IR check (run ``rebuild-l3``)
    * - C9
      - The block's share of the IR-drop limit is not stated for the parent grid.
      - minor

@@ -13,6 +13,12 @@ The figures in these notes come from run clean-l3b, the signed-off database at c
 f29cfc7, unless a table names another run. The tables marked as generated are written
 from the committed views by ``make views-commit`` and change with every rebuild.
 
+The scripts at this revision build a die of 186.948 x 155.790 um (1.2:1) with a shorter
+clock tree. Its first rebuild (run rebuild-l3) did not sign off, so the views, pin
+positions and clock figures here remain those of clean-l3b, whose die is 185.868 x
+155.790 um. The pin order and sides do not change; positions on the north and south edges
+move with the 1.08 um wider die.
+
 Instantiation
 -------------
 

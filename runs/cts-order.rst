@@ -303,3 +303,12 @@ threads) three rounds added 339 buffers::
 Run E is what the scripts now build (commit ed018ca), and the rebuild measures its routed
 insertion and skew. The late tail behind the loaded tree leaves of the control units is
 not fixed by the trim; it is the next thing to work on if the routed skew misses 70 ps.
+
+Routed figures
+--------------
+
+Run E routed in ``rebuild-l3`` (commit ed018ca) with 8,794 hold buffers (641.1 um2) in
+the final database, against 10,864 (792.0 um2) in ``clean-l3``. The own clock report on
+the routed database, with extracted parasitics, gives 273.8 ps of insertion and 63.5 ps
+of skew at SS, and 188.3 and 53.6 ps at FF, inside the aims of 320 and 70 ps at SS.
+Scan wire length rose from 26,167 to 28,792 um.

@@ -197,3 +197,13 @@ Not run or not checked
   both hooks 513 SE pins of the copies reach up to 1,154 ps, although the hook's
   ``repair_design`` reports no violation. Why it sees none was not found. The ECO stage
   splits the scan enable nets after routing.
+
+Routed figure
+-------------
+
+In run ``rebuild-l3`` (commit ed018ca) the worst shift-mode path is still the reset bound
+into a clock gate copy of lane 2, now through three ``BUFx6f`` levels of the enable tree.
+Its arrival is 650 ps against 678 ps in ``clean-l3``, and the shift-mode setup slack at
+SS is +70.1 ps against +43.6 ps in ``clean-l3b``. The enable's own ``INVx1`` driver
+still takes 118 ps of it. The packed memory row and the 1.2:1 die routed with no
+overflow and no DRC beyond stock.

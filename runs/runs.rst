@@ -171,7 +171,6 @@ without macros. A run that decided something has a record beside this file.
      -
      - 12,557
      - `cts-order`_
-
    * - floor-l3
      - 23eb7b3 and changes
      - placement, packed and spread memory rows on the 1.2:1 die
@@ -182,6 +181,18 @@ without macros. A run that decided something has a record beside this file.
      -
      - 11,565 and 11,571
      - `floor-l3`_
+   * - rebuild-l3
+     - ed018ca, 7fe22f5
+     - ``make signoff`` in a clean clone, unattended, to views; sign-off at 7fe22f5 on the
+       same database: SIGNOFF FAIL (structure, constrained, record; backwards ``scan_in``
+       buffers)
+     - +43.8 (SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 beyond stock
+     - 12,725 (57.9%)
+     - `rebuild-l3`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -198,6 +209,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _clean-l3b: clean-l3b.rst
 .. _floor-l3: floor-l3.rst
 .. _cts-order: cts-order.rst
+.. _rebuild-l3: rebuild-l3.rst
 
 RTL freeze
 ----------
