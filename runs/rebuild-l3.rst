@@ -255,8 +255,13 @@ the ECO stage had the same code and the same blind spot, and its check took a lo
 buffer on the port's net as correct whichever pin it was. Both now give an input port
 its buffer with ``insert_buffer -net`` and look at the direction of the buffer's pin.
 The ECO stage also turns such a buffer round on a routed database. On the clock tree
-stage of the working build the fixed script gives every ``scan_in`` port a buffer input
-as its only load (hold repair then adds a buffer behind it).
+stage of the working build (commit 7fe22f5, 4 threads) the fixed script gives every
+``scan_in`` port a buffer input as its only load (hold repair then adds a buffer behind
+it), and the scan shift simulation passes through all 16 chains of that database::
+
+   chains 16, lengths 617 to 692
+   flops in chains 9948 of 9952 in the design
+   SCAN PASS
 
 The routed database of this run was then mended by that ECO stage, in the same checkout
 after a ``git pull`` to commit 7fe22f5, which changes only the two scripts::

@@ -122,7 +122,9 @@ VIEWS_RUN=name` (copies the committable ones into `views/`), `make signoff`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13,
-Python 3.11 with pytest, and `bc`. `.ci/run` installs pytest and the Debian packages it
+Python 3.11 with pytest, `bc`, and GNU `time` (`/usr/bin/time`), with which `make signoff`
+logs each part's run time and peak memory to `build/signoff_times.txt`. `make signoff`
+needs about 29 GB of free memory for detailed routing, so it runs with nothing beside it. `.ci/run` installs pytest and the Debian packages it
 uses; the EDA tools come with the machine.
 
 The block is flat, so flat timing across a hierarchy does not apply.
