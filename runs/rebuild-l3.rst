@@ -2,7 +2,8 @@ rebuild-l3: make signoff with the new scan order, clock tree, outline and enable
 ======================================================================================
 
 ``make signoff`` ran alone on the machine in a fresh clone of commit ed018ca, with the flow
-at 8 threads, from 05:47 to 07:28 UTC, and was not restarted. The commit carries the
+at 8 threads, from 05:47 UTC. It was not restarted, and it was stopped by hand at 07:28
+in its sign-off run. The commit carries the
 changes of runs ``cts-order`` (scan order by leaf group, SLVT clock cells, trim window of
 55 ps) and ``floor-l3`` (1.2:1 die, packed memory row, gate enable trees), and builds the
 scan port buffers and scan enable leaves after the clock tree, so that the ECO stage has
@@ -13,9 +14,9 @@ That first start's ``make signoff`` went on in its removed checkout for a few mi
 wrote failing view checks into the same log; those lines are not from this run.
 
 The run went through the flow, the ECO stage (nothing to fix, so no new routing) and
-``make views``, which failed; its sign-off run had passed 13 checks and failed structure
-when the run was stopped by hand at 07:28, because the cause was clear and the machine
-was needed for the repair below. The same routed database was then signed off in the
+``make views``, which failed. Its sign-off run had passed 17 checks and failed structure
+and constrained when it was stopped, because the cause was clear and the machine was
+needed for the repair below. The same routed database was then signed off in the
 same checkout at commit 7fe22f5 (``signoff run signoff/crimper_bpp.toml -j 8 --out
 build/signoff/full``, 17 minutes), followed by ``make own-checks``::
 
@@ -233,7 +234,8 @@ DRT-1231 does not exist, and neither the views nor ``runs/signoff.csv`` were ren
 Scan port buffers the wrong way round
 -------------------------------------
 
-The unattended run ended with three sign-off checks failing on the same cause::
+Sign-off failed structure and constrained on one cause (lines from the whole run on the
+same database)::
 
    FAIL  structure    3 of 6 items passed, 42 s
          fail unread_input: 15 unread inputs not listed under [[allow]] what = "unread_input": scan_in[0], ...

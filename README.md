@@ -17,11 +17,13 @@ FIFOs blue, capture and memory read registers purple.
 fresh clone of commit f29cfc7 (`runs/clean-l3b.rst`), with the old 1.193:1 die. Since
 then the die is 1.2:1, the scan chains are ordered by clock leaf after the tree, the clock
 cells are SLVT and the clock-gate enables are buffered as trees. `make signoff` on those
-changes (run `rebuild-l3`, fresh clone of commit ed018ca) ran unattended to the end, and
-sign-off failed on one fault of the flow: the buffers that the clock tree stage put at
+changes (run `rebuild-l3`, fresh clone of commit ed018ca) ran unattended through the
+flow, the ECO stage and the views, and was stopped by hand in its sign-off run once that
+had failed on one fault of the flow: the buffers that the clock tree stage put at
 15 `scan_in` ports were inserted backwards, which left 15 scan inputs undriven
 (structure, constrained) and the views without `scan_in` arcs. Commit 7fe22f5 fixes the
-flow and the ECO stage, and the fix was seen at the clock tree stage only. The ECO stage's
+flow and the ECO stage; the fix was seen at the clock tree stage only, where the scan
+shift simulation passes through all 16 chains. The ECO stage's
 reroute of that database stopped with DRT-1231 (`runs/rebuild-l3.rst`). Every other
 sign-off check passed on the rebuild except the recorded power (63.4 mW against 61.9).
 RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size.
@@ -75,9 +77,10 @@ Closed:
 - The hand-off views (`make views`: GDS, LEF, Liberty for `func` and `shift` at SS, TT
   and FF, netlist, SPEF, and one self-contained SDC for each mode), their checks, and
   the integration notes.
-- One `make signoff` that ran unattended from a fresh clone to the end, alone on the
-  machine (`rebuild-l3`, 2 h 19 min to the sign-off run; detailed routing 48 min at a
-  peak of 28.6 GB).
+- A `make signoff` from a fresh clone, alone on the machine, ran through the flow, the
+  ECO stage and the views without a restart (`rebuild-l3`, 1 h 41 min; detailed routing
+  48 min at a peak of 28.6 GB). It was stopped by hand in its sign-off run, whose
+  failure is listed below, so no unattended run has yet ended with a verdict.
 - The accumulator loop, lane products and lane fan-in are reported at SS, TT and FF.
 - The review of the floorplan, clock tree and scan changes (`doc/design_review.rst`).
 
