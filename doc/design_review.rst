@@ -246,8 +246,8 @@ Review of the floorplan, clock tree and scan changes
 The 1.2:1 die, the memory row rule, the clock tree with SLVT cells and enable trees, and
 the scan order after the tree were reviewed in the same way before the rebuild, against
 the requirements and the changed Floorplan, Power grid, Clock tree and Scan sections.
-The review recomputed the outline (core 27,459 um2, 561 rows, die 29,125 um2 at exactly
-1.2:1), the memory row positions and the pin counts, and found them right.
+The review recomputed the outline (27,459 um2 of core needed at 54% utilization, 561
+rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin counts, and found them right.
 
 .. list-table::
    :header-rows: 1

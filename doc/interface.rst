@@ -241,3 +241,8 @@ In functional mode ``scan_en`` and ``scan_mode`` are 0. In scan shift both are 1
 clocks run at 10 ns, and each domain's reset comes straight from its port. There are 16
 chains: 0 to 14 on ``core_clk`` and 15 on ``fab_clk``. The scan flops have only an
 inverted output, so each chain inverts between flops.
+
+The order of the flops within a chain is not fixed here. The flow sets it from placement
+and the clock tree, so it can change with every build, and writes it with its results
+(Crimper-BPP integration notes, section Test). No chain ends on the first stage of a
+synchronizer, so no ``scan_out`` port is driven from one.

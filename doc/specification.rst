@@ -692,10 +692,14 @@ already contains the memories. This gives:
 * core width 186.948 - 4.320 = 182.628 um, exactly 3,382 sites
 * utilization 53.6% of a core of 27,663 um2
 
+In run ``floor-l3`` the script, run on the synthesized netlist with the outline cleared,
+gave exactly these figures, and the routed die of run ``rebuild-l3`` is 186.948 x
+155.790 um, 1.2000:1 and 29,124.6 um2.
+
 The die area of 29,125 um2 is a sign-off limit. Up to run ``floor-l3`` the script applied
 the ratio to the core, which gave a core of 181.548 x 151.470 um and a die of 185.868 x
-155.790 um (1.193:1). The floorplan check holds the die to 1.2:1 within half a site and to
-the area limit.
+155.790 um (1.193:1) in run ``clean-l3``. The floorplan check holds the die to 1.2:1
+within half a site and to the area limit.
 
 The outline is fixed at RTL freeze. From then on ``CORE_AREA`` and ``DIE_AREA`` are given
 in the flow configuration, the script takes them as they are and reports the utilization
@@ -724,7 +728,8 @@ At three lanes the groups are lane 0 (S0, S3, S6), lane 1 (S1, S4, S7) and lane 
 S5). The reference memory goes after lane 0, which leaves three memories west of it and
 five east (after lane 1 it would be six and two). At four lanes the split is four and
 four, and the reference memory is in the middle of the row. The three-lane row, from the
-floorplan of run ``synth-l3``:
+floorplan of run ``synth-l3``, is unchanged on the 1.2:1 outline, whose core also starts
+2.160 um from the west edge of the die:
 
 .. list-table::
    :header-rows: 1
@@ -828,7 +833,9 @@ differ by, since the packed row itself lost 32 ps from the old outline to the ne
 costs 3.6% of wirelength and twice the congested tiles, and with the reference memory on
 the centre line the five memories east of it stand 1.7 um apart. The row therefore stays
 packed. ``MEMORY_ROW_SPAN`` above 0 still builds the spread row, and
-the floorplan check then holds the reference memory to the centre line.
+the floorplan check then holds the reference memory to the centre line. In run
+``rebuild-l3`` the packed row on the 1.2:1 die routed with no overflow and no DRC beyond
+stock.
 
 What sits where
 ~~~~~~~~~~~~~~~
@@ -974,21 +981,31 @@ Clock tree
 buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``). The port buffers, the clock-gate copies
 (``ICGx8DC``), the leaf buffers and the trim buffers are SLVT as well. In run cts-order
 they raised the SLVT share from 10.2% to 11.4% of the cells, against the 25% cap, and
-took 54 ps (14%) off the insertion delay at SS, on estimated parasitics.
+took 54 ps (14%) off the insertion delay at SS, on estimated parasitics. The share was
+11.6% in run ``rebuild-l3``.
 
 * The tree builder would give the memories a macro tree of their own, clocked well ahead
   of the registers around them. Their clock pins are therefore taken off the net before
-  the tree is built, and afterwards each memory gets a leaf buffer of its own on the
-  registers' tree.
+  the tree is built, and afterwards each memory gets a leaf buffer of its own, hung on
+  the tree in the same way as those of the ungated flops (below).
 * The builder balances gated against free branches coarsely, so the gates are shaped
   first: nested gates are flattened (the inner gate takes its parent's clock and both
   enables), and every gate is cloned by location until each copy drives at most 24
   sinks within 20 um. The copies are the builder's leaves. An SLVT ``BUFx16f`` at each
-  clock port drives the root of its tree. The ungated flops are grouped under leaf buffers of their own, and the tree that
-  the builder made for them is removed with its dummy loads. Each of these leaf buffers
-  goes on the least loaded gate clock net within 20 um of the nearest, because the
-  builder balanced its leaf nets without them. Leaf groups that arrive more than 55 ps
-  ahead of the latest sink get trim buffers, as far as their own latest sink allows.
+  clock port drives the root of its tree.
+* Once the tree is built, the ungated flops are grouped by location under leaf buffers
+  of their own, at most 24 within 20 um, and the tree that the builder made for them is
+  removed with its dummy loads. Each leaf buffer goes on the clock net of a nearby gate,
+  so that its flops see the arrival of the gated registers. The builder balanced its
+  leaf nets without these buffers, so of the gates at most 20 um further away than the
+  nearest, a leaf buffer takes the one whose clock net has the fewest loads, and no leaf
+  net of the tree takes several of them.
+* Leaf groups whose earliest sink arrives more than 55 ps ahead of the latest sink get
+  trim buffers (``BUFx4f``, counted as 20 ps each) in front of their leaf cell, as many
+  as their own latest sink allows, in up to three rounds at SS. A gate's own clock pin
+  is the earliest sink of its group, a gate delay ahead of its registers, so the window
+  is set well inside the 70 ps of skew that the tree aims at. In run ``cts-order`` the
+  55 ps window added 339 trim buffers, where a 70 ps window had added 8.
 * The copies of a gate share its enable, which then spans the gate's whole register
   group. The enable pins are grouped by location, at most 8 within 40 um, each group
   behind a ``BUFx6f`` at its centre, level by level with twice the span, and the last
@@ -998,9 +1015,13 @@ took 54 ps (14%) off the insertion delay at SS, on estimated parasitics.
 * Clock wires are estimated on M5 (19 ohm/um instead of the platform's 51 ohm/um).
 * The insertion delay is held to 350 ps and the skew to 80 ps over every sink, memories
   included, at SS and at FF. With that skew every register, and so every port register,
-  is within 80 ps of the mean arrival that the port budgets count from.
-* After the tree the constraints are read again with propagated clocks, and timing is
-  repaired at both corners with a hold margin of 20 ps.
+  is within 80 ps of the mean arrival that the port budgets count from. The tree aims at
+  320 ps of insertion delay and 70 ps of skew at SS. In run ``rebuild-l3`` the routed
+  tree, on extracted parasitics, gave 273.8 ps and 63.5 ps at SS, and 188.3 ps and
+  53.6 ps at FF.
+* After the tree the constraints are read again with propagated clocks, the scan chains
+  are ordered again and their ports buffered (section Scan), and timing is repaired at
+  both corners with a hold margin of 20 ps.
 
 The first tree, built by the stock builder on the four-lane trial, missed both caps (run
 ``cts-l4``), and its record gives the cause.
@@ -1026,18 +1047,29 @@ The block is full scan.
 * An SDFH has only the inverted output QN, so each chain inverts between flops.
 * There are 16 chains. Chains 0 to 14 are on ``core_clk`` and chain 15 is on ``fab_clk``.
   Each flop's clock is traced through buffers, inverters and clock gates to its port.
-* The chains are stitched after global placement. The core flops are sorted from west to
-  east and cut into 15 strips of equal count, within one flop. Each chain runs north
-  through the west half of its strip and back south through the east half, so that both
-  of its ports sit on the south edge under its strip. Chain 15 holds every fabric flop,
-  so its length is set by the fabric side.
-* Once the clock tree is built and trimmed, each chain is ordered again, with the same
-  flops and ports. It passes through one leaf group (the flops of one clock-gate copy or
-  leaf buffer) at a time, in the order of the first stitch. Of the next four groups it
-  takes the one that costs least in wire plus 1 um for every ps by which that group's
-  first flop is clocked after the flop before it. A link from an early leaf to a late
-  one is then rare. Most links still take one hold buffer, because of the 20 ps hold
-  margin. The list of chains in the results is rewritten in this order.
+* The chains are stitched after global placement, before the clock gates are cloned.
+  The core flops are sorted from west to east and cut into 15 strips of equal count,
+  within one flop. Each chain runs north through the west half of its strip and back
+  south through the east half, so that both of its ends are at the south edge. Chain 15
+  holds every fabric flop, so its length is set by the fabric side.
+* The ports of chain i sit under the middle of the i-th of 15 strips of equal width, and
+  those of chain 15 near the east corner (section Pins). The strips of flops are of
+  equal count, not width, so a port need not sit under its own chain.
+* Once the gates are cloned and the clock tree is built and trimmed, each chain is
+  ordered again, with the same flops and ports. It passes through one leaf group (the
+  flops of one clock-gate copy or leaf buffer) at a time, in the order of the first
+  stitch. A group with flops in both halves of the chain is taken once in each half, so
+  the chain keeps to its course north and back. Of the next four groups it takes the one
+  that costs least in wire plus 1 um for every ps by which that group's first flop is
+  clocked after the flop before it. A link from an early leaf to a late one is then
+  rare. Most links still take one hold buffer, because of the 20 ps hold margin. The
+  list of chains in the results is rewritten in this order.
+* In run ``cts-order`` the new order alone cut the hold buffers of the clock tree stage
+  from 10,642 to 8,489. The routed database of run ``rebuild-l3`` holds 8,794 hold
+  buffers, against 10,864 in run ``clean-l3``.
+* After the second ordering every scan port without a buffer of its own gets a
+  ``BUFx4f`` beside its pin, so that a ``scan_in`` port drives only the buffer's input
+  and a ``scan_out`` port is driven only by the buffer's output.
 * No chain ends on the first stage of a synchronizer, whose output would then reach a
   port. If it would, the last flop that is not such a stage is moved to the end, at the
   first stitch and again after the second ordering.
@@ -1045,9 +1077,9 @@ The block is full scan.
   controls the resets.
 * Shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 
-The flow's constraints leave ``scan_en`` and ``scan_mode`` free, with a 400 ps input
-budget, so that the shift paths get hold repair. The two sign-off modes set them by case
-analysis.
+The flow's constraints leave ``scan_en`` free, with a 400 ps input budget, so that the
+shift paths get hold repair. ``scan_mode`` never changes within a mode, so the flow's
+constraints take it as a false path. The two sign-off modes set both by case analysis.
 
 Timing budgets
 --------------

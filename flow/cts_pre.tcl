@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # CLOCK WIRES
-# The platform's clock wire estimate is 51 ohm/um. The tree is routed on M5
-# and above, so it is estimated on M5 (19 ohm/um).
+# The platform's clock wire estimate is 51 ohm/um. The tree is routed on M4 to
+# M7 and is estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
 # MEMORY CLOCK PINS
