@@ -117,9 +117,115 @@ foreach bterm [$block getBTerms] {
 puts "Scan port buffers the wrong way round: [llength $reversed_buffers]"
 puts "Scan ports without a buffer: [llength $bare_ports]"
 
+# V1 CORNERS AT CELL PINS
+# flow/v1_corners.py lists the router's VIA12 cuts that stand diagonally
+# closer than 23 nm to a V1 cut inside a cell (the cell cut first). The router
+# takes a pin's own cut as its net's and holds only the LEF's 18 nm to it. Each
+# such net is routed again with V1 blocked 5 nm around the cell cut, which
+# keeps new cuts more than 23 nm from its corners, and the blockage is removed
+# once routed.
+proc pin_cut_iterm { inst box } {
+  set master [$inst getMaster]
+  set location [$inst getLocation]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if { [[$geometry getTechLayer] getName] ne "V1" } {
+          continue
+        }
+        set x1 [$geometry xMin]
+        set x2 [$geometry xMax]
+        set y1 [$geometry yMin]
+        set y2 [$geometry yMax]
+        if { $orient in {MY R180} } {
+          lassign [list [expr { $width - $x2 }] [expr { $width - $x1 }]] x1 x2
+        }
+        if { $orient in {MX R180} } {
+          lassign [list [expr { $height - $y2 }] [expr { $height - $y1 }]] y1 y2
+        }
+        if { $orient ni {R0 MX MY R180} } {
+          error "V1 corner: [$inst getName] has orientation $orient"
+        }
+        set placed [list [expr { [lindex $location 0] + $x1 }] [expr { [lindex $location 1] + $y1 }] \
+          [expr { [lindex $location 0] + $x2 }] [expr { [lindex $location 1] + $y2 }]]
+        if { $placed eq $box } {
+          return [$inst findITerm [$mterm getName]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+if { ![info exists ::env(ECO_V1_SPOTS)] } {
+  error "ECO_V1_SPOTS is not set"
+}
+set stream [open $::env(ECO_V1_SPOTS)]
+set spot_lines [split [string trim [read $stream]] "\n"]
+close $stream
+set v1_layer [[ord::get_db_tech] findLayer V1]
+set v1_blocks {}
+set v1_nets {}
+foreach line $spot_lines {
+  if { $line eq "" } {
+    continue
+  }
+  if { [llength $line] != 9 } {
+    error "V1 corner: unparsed line '$line'"
+  }
+  set box {}
+  foreach value [lrange $line 0 3] {
+    lappend box [expr { round($value * $dbu) }]
+  }
+  lassign $box x1 y1 x2 y2
+  set iterm ""
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if { [$bbox xMin] <= $x1 && [$bbox xMax] >= $x2 && [$bbox yMin] <= $y1 && [$bbox yMax] >= $y2 } {
+      set iterm [pin_cut_iterm $inst $box]
+      if { $iterm ne "" } {
+        break
+      }
+    }
+  }
+  if { $iterm eq "" || [$iterm getNet] eq "NULL" } {
+    error "V1 corner: no connected pin has the cut [lrange $line 0 3]"
+  }
+  set grow [expr { round(0.005 * $dbu) }]
+  lappend v1_blocks [odb::dbObstruction_create $block $v1_layer \
+    [expr { $x1 - $grow }] [expr { $y1 - $grow }] [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
+  lappend v1_nets [[$iterm getNet] getName]
+  puts "V1 corner at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: net [[$iterm getNet] getName], [lindex $line 8] nm"
+}
+set v1_nets [lsort -unique $v1_nets]
+puts "V1 corner nets: [llength $v1_nets]"
+
+# PINS WITHOUT ACCESS
+# A reroute can stop with DRT-1231 on a pin of a net that it did not touch.
+# The ECO target then runs this script again with those pins in
+# ECO_EXTRA_PINS, and their nets are routed again as well.
+set extra_nets {}
+if { [info exists ::env(ECO_EXTRA_PINS)] } {
+  foreach pin $::env(ECO_EXTRA_PINS) {
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
+    }
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "ECO_EXTRA_PINS: no connected pin $pin"
+    }
+    lappend extra_nets [[$iterm getNet] getName]
+  }
+}
+puts "Nets of pins without access: [lsort -unique $extra_nets]"
+
 # NOTHING TO FIX
 # The routed database is written out unchanged, with no new routing.
-if { [llength $split_nets] == 0 && [llength $bare_ports] == 0 && [llength $reversed_buffers] == 0 } {
+if { [llength $split_nets] == 0 && [llength $bare_ports] == 0 && [llength $reversed_buffers] == 0
+     && [llength $v1_nets] == 0 } {
   puts "ECO: nothing to fix, 6_final written as 7_eco"
   orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
@@ -133,7 +239,7 @@ if { [llength $split_nets] == 0 && [llength $bare_ports] == 0 && [llength $rever
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
-set touched_nets {}
+set touched_nets [concat $v1_nets $extra_nets]
 set new_cells {}
 proc buffer_inst { buffer } {
   if { [catch { get_full_name $buffer } name] } {
@@ -269,6 +375,10 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 {*}$route_args
 step_done detailed_route
+
+foreach obstruction $v1_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 if { ![design_is_routed] } {

@@ -51,9 +51,26 @@ eco:
 # new DEF.
 ECO_GDS_CELLS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# A reroute that stops with DRT-1231 (a pin without access point) is run
+# again from 6_final with the nets of those pins routed again too, at most
+# twice. The V1 corner search runs again on the final GDS and must find none.
+ECO_LOG    = $(FLOW_WORK)/logs/asap7/crimper_bpp/base/7_eco.log
+ECO_SPOTS  = $(FLOW_WORK)/reports/asap7/crimper_bpp/base/7_eco_v1_spots.txt
+ECO_PYTHON = $${PYTHON_EXE:-python3}
+
 eco-fix:
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco
+	mkdir -p $(dir $(ECO_SPOTS))
+	$(ECO_PYTHON) $(FLOW_SOURCE)/v1_corners.py $(FLOW_RESULTS)/6_final.gds $(ECO_SPOTS)
+	export ECO_V1_SPOTS=$(ECO_SPOTS) ECO_EXTRA_PINS=""; attempt=1; \
+	until $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco; do \
+	  found=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOG)); \
+	  if [ -z "$$found" ] || [ $$attempt -ge 3 ]; then exit 1; fi; \
+	  echo "ECO attempt $$attempt stopped on pins without access: $$found"; \
+	  export ECO_EXTRA_PINS="$$ECO_EXTRA_PINS $$found"; attempt=$$((attempt + 1)); \
+	done
 	$(MAKE) --no-print-directory eco-fix-gds
+	$(ECO_PYTHON) $(FLOW_SOURCE)/v1_corners.py $(FLOW_RESULTS)/7_eco.gds \
+		$(FLOW_WORK)/reports/asap7/crimper_bpp/base/7_eco_v1_left.txt --expect-none
 
 eco-fix-gds:
 	KLAYOUT_CMD=$${KLAYOUT_CMD:-klayout} GDS_ALLOW_EMPTY="fakeram.*" $(FLOW_HOME)/scripts/klayout.sh -zz \

@@ -71,3 +71,18 @@ reason = "the parser state takes only the six codes of its enum, so no input rea
 [[retimed]]
 registers = ["g_lane*.u_lane.correlation_high_q", "g_lane*.u_lane.correlation_low_q", "g_lane*.u_lane.correlation_carry_q"]
 reason = "synthesis packs each lane's eight correlation registers into two vectors of four, so the netlist's index pairs do not follow the RTL's array index"
+
+# HAND-OFF VIEWS
+# The committed views (make views-commit) equal the ones that make views
+# has just written from the signed-off database.
+[[rebuilt]]
+committed = "views/crimper_bpp.lef"
+built = "build/views/crimper_bpp.lef"
+
+[[rebuilt]]
+committed = "views/crimper_bpp_*.lib"
+built = "build/views/crimper_bpp_*.lib"
+
+[[rebuilt]]
+committed = "views/crimper_bpp_*.sdc"
+built = "build/views/crimper_bpp_*.sdc"
