@@ -121,40 +121,49 @@ puts "Scan ports without a buffer: [llength $bare_ports]"
 # flow/v1_corners.py lists the router's VIA12 cuts that stand diagonally
 # closer than 23 nm to a V1 cut inside a cell (the cell cut first). The router
 # takes a pin's own cut as its net's and holds only the LEF's 18 nm to it. Each
-# such net is routed again with V1 blocked 5 nm around the cell cut, which
-# keeps new cuts more than 23 nm from its corners, and the blockage is removed
-# once routed.
-proc pin_cut_iterm { inst box } {
+# such net is routed again with V1 blocked 5 nm around the pin cuts of every
+# pin on it (see ROUTING), which keeps new cuts more than 23 nm from their
+# corners, and the blockages are removed once routed. Blocking only the named
+# cut is not enough: in run rebuild-l3c the rerouted net put a new via as close
+# to the cut of another clock gate on the same net.
+
+# The V1 boxes of an instance pin's own geometry, placed, in database units.
+proc pin_cut_boxes { inst mterm } {
   set master [$inst getMaster]
   set location [$inst getLocation]
   set width [$master getWidth]
   set height [$master getHeight]
   set orient [$inst getOrient]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        if { [[$geometry getTechLayer] getName] ne "V1" } {
-          continue
-        }
-        set x1 [$geometry xMin]
-        set x2 [$geometry xMax]
-        set y1 [$geometry yMin]
-        set y2 [$geometry yMax]
-        if { $orient in {MY R180} } {
-          lassign [list [expr { $width - $x2 }] [expr { $width - $x1 }]] x1 x2
-        }
-        if { $orient in {MX R180} } {
-          lassign [list [expr { $height - $y2 }] [expr { $height - $y1 }]] y1 y2
-        }
-        if { $orient ni {R0 MX MY R180} } {
-          error "V1 corner: [$inst getName] has orientation $orient"
-        }
-        set placed [list [expr { [lindex $location 0] + $x1 }] [expr { [lindex $location 1] + $y1 }] \
-          [expr { [lindex $location 0] + $x2 }] [expr { [lindex $location 1] + $y2 }]]
-        if { $placed eq $box } {
-          return [$inst findITerm [$mterm getName]]
-        }
+  if { $orient ni {R0 MX MY R180} } {
+    error "V1 corner: [$inst getName] has orientation $orient"
+  }
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if { [[$geometry getTechLayer] getName] ne "V1" } {
+        continue
       }
+      set x1 [$geometry xMin]
+      set x2 [$geometry xMax]
+      set y1 [$geometry yMin]
+      set y2 [$geometry yMax]
+      if { $orient in {MY R180} } {
+        lassign [list [expr { $width - $x2 }] [expr { $width - $x1 }]] x1 x2
+      }
+      if { $orient in {MX R180} } {
+        lassign [list [expr { $height - $y2 }] [expr { $height - $y1 }]] y1 y2
+      }
+      lappend boxes [list [expr { [lindex $location 0] + $x1 }] [expr { [lindex $location 1] + $y1 }] \
+        [expr { [lindex $location 0] + $x2 }] [expr { [lindex $location 1] + $y2 }]]
+    }
+  }
+  return $boxes
+}
+
+proc pin_cut_iterm { inst box } {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [lsearch -exact [pin_cut_boxes $inst $mterm] $box] >= 0 } {
+      return [$inst findITerm [$mterm getName]]
     }
   }
   return ""
@@ -167,7 +176,6 @@ set stream [open $::env(ECO_V1_SPOTS)]
 set spot_lines [split [string trim [read $stream]] "\n"]
 close $stream
 set v1_layer [[ord::get_db_tech] findLayer V1]
-set v1_blocks {}
 set v1_nets {}
 foreach line $spot_lines {
   if { $line eq "" } {
@@ -194,9 +202,6 @@ foreach line $spot_lines {
   if { $iterm eq "" || [$iterm getNet] eq "NULL" } {
     error "V1 corner: no connected pin has the cut [lrange $line 0 3]"
   }
-  set grow [expr { round(0.005 * $dbu) }]
-  lappend v1_blocks [odb::dbObstruction_create $block $v1_layer \
-    [expr { $x1 - $grow }] [expr { $y1 - $grow }] [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
   lappend v1_nets [[$iterm getNet] getName]
   puts "V1 corner at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: net [[$iterm getNet] getName], [lindex $line 8] nm"
 }
@@ -357,6 +362,19 @@ foreach cell $new_cells {
     }
   }
 }
+# Every pin cut on a rerouted net is blocked on V1, 5 nm around.
+set grow [expr { round(0.005 * $dbu) }]
+set v1_blocks {}
+foreach name [lsort -unique $touched_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    foreach box [pin_cut_boxes [$iterm getInst] [$iterm getMTerm]] {
+      lassign $box x1 y1 x2 y2
+      lappend v1_blocks [odb::dbObstruction_create $block $v1_layer \
+        [expr { $x1 - $grow }] [expr { $y1 - $grow }] [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
+    }
+  }
+}
+puts "V1 blocked around [llength $v1_blocks] pin cuts of the rerouted nets"
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
   set wire [$net getWire]
