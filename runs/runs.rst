@@ -193,6 +193,39 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock
      - 12,725 (57.9%)
      - `rebuild-l3`_
+   * - rebuild-l3b
+     - 2ee7976
+     - ``make signoff`` in a clean clone, unattended: SIGNOFF FAIL (drc: one V1 corner
+       marker; record)
+     - +44.7 (SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 1 (V1.S.2)
+     - 12,730 (57.9%)
+     - `rebuild-l3b`_
+   * - rebuild-l3c
+     - 8f5b192
+     - ``make signoff`` in a clean clone, unattended: ECO stage left one V1 corner;
+       SIGNOFF FAIL (record, rebuilt)
+     - +43.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 in the sampled windows; 1 V1 corner by the ECO's search
+     - 12,730 (57.9%)
+     - `rebuild-l3c`_
+   * - eco-l3c
+     - ea5d5fc
+     - ECO stage on rebuild-l3c's routed database: no V1 corner left; views and
+       ``--record`` sign-off run not ended at this commit
+     -
+     -
+     -
+     -
+     - 0 (router); no V1 corner
+     -
+     - `rebuild-l3c`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -210,6 +243,8 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _floor-l3: floor-l3.rst
 .. _cts-order: cts-order.rst
 .. _rebuild-l3: rebuild-l3.rst
+.. _rebuild-l3b: rebuild-l3b.rst
+.. _rebuild-l3c: rebuild-l3c.rst
 
 RTL freeze
 ----------

@@ -7,55 +7,55 @@ a correlation pass and Newton iterations, and reports them to the equalizer befo
 burst ends. This repository holds one flat ASAP7 block, `crimper_bpp`, with a 1.0 GHz core
 clock, three processing lanes and nine `fakeram7_256x32` memories.
 
-![Routed three-lane design](doc/images/crimper_bpp_rebuild.png)
+![Routed three-lane design](doc/images/crimper_bpp_eco_l3c.png)
 
-The routed database of run `rebuild-l3` (commit ed018ca): the memory row along the south
-edge, lanes in green, yellow and cyan, reduction red, solver dark green, packet unit and
-FIFOs blue, capture and memory read registers purple.
+The routed database of run `eco-l3c` (the ECO stage of commit ea5d5fc on the routed
+database of run `rebuild-l3c`, a fresh clone of commit 8f5b192): the memory row along the
+south edge, lanes in green, yellow and cyan, reduction red, solver dark green, packet unit
+and FIFOs blue, capture and memory read registers purple.
 
-**Status: not signed off at this commit.** The last SIGNOFF PASS is run `clean-l3b`, a
-fresh clone of commit f29cfc7 (`runs/clean-l3b.rst`), with the old 1.193:1 die. Since
-then the die is 1.2:1, the scan chains are ordered by clock leaf after the tree, the clock
-cells are SLVT and the clock-gate enables are buffered as trees. `make signoff` on those
-changes (run `rebuild-l3`, fresh clone of commit ed018ca) ran unattended through the
-flow, the ECO stage and the views, and was stopped by hand in its sign-off run once that
-had failed on one fault of the flow: the buffers that the clock tree stage put at
-15 `scan_in` ports were inserted backwards, which left 15 scan inputs undriven
-(structure, constrained) and the views without `scan_in` arcs. Commit 7fe22f5 fixes the
-flow and the ECO stage; the fix was seen at the clock tree stage only, where the scan
-shift simulation passes through all 16 chains. The ECO stage's
-reroute of that database stopped with DRT-1231 (`runs/rebuild-l3.rst`). Every other
-sign-off check passed on the rebuild except the recorded power (63.4 mW against 61.9).
-RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size.
+**Status: not signed off at this commit.** `make signoff` ran unattended in a fresh clone
+of commit 8f5b192 (run `rebuild-l3c`, `runs/rebuild-l3c.rst`) and ended with SIGNOFF FAIL
+on the two checks that compare a run with committed files, and on nothing else: `record`
+(`runs/signoff.csv` still holds the figures of `clean-l3`, and the power moved from 61.9
+to 63.4 mW) and `rebuilt` (`views/` still holds the views of `clean-l3b`, on the old die).
+Every own check passed on its database. Its ECO stage, which reroutes the clock nets
+whose vias stand too close to a clock gate's own V1 cut (the one DRC marker of run
+`rebuild-l3b`), failed its own check of the new GDS: the reroute left one such corner at
+another clock gate on the same net, which the sign-off deck's sampled windows did not
+meet. Commit ea5d5fc blocks V1 around the cuts of every pin on the rerouted nets. Run
+`eco-l3c`, that ECO stage on the same routed database, rerouted to no violation and left
+no V1 corner on the whole die; its views, sign-off run and recorded figures had not ended
+at this commit. Release 1.0 waits for them and for a fresh clone's `make signoff` of the
+commit that holds them. RTL freeze is at commit bfcf8be, with 11,668 um2 of standard
+cells at scan size.
 
 ## Targets and results
 
-Figures are from run `rebuild-l3` (`make signoff` in a fresh clone of commit ed018ca,
-then `signoff run` in the same checkout at 7fe22f5 on the same routed database) and from
-`make own-checks` on that database, unless the row names another run. The last
-signed-off figures (`clean-l3b`) are given beside them. Memory paths and power rest on
-the kit's typical-only `fakeram7_256x32` views (timing derated by 10%), so those figures
-are estimates.
+Figures are from run `rebuild-l3c` (its sign-off run inside `make signoff`) and from
+`make own-checks` on its database, unless the row names another run. Memory paths and power rest on the kit's
+typical-only `fakeram7_256x32` views (timing derated by 10%), so those figures are
+estimates.
 
-| target | specification | `rebuild-l3` | `clean-l3b` (signed off) |
+| target | specification | `rebuild-l3c` | `clean-l3b` (signed off, old die) |
 |---|---|---|---|
-| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +43.8 ps at SS, +162.1 at TT, +217.9 at FF; shift +70.1 at SS | func +32.7 / +155.2 / +219.9 ps; shift +43.6 ps |
-| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +39.6 ps at SS, +26.9 at TT, +6.9 at FF | +34.9 ps at SS, +6.1 ps at FF |
-| accumulator loop, reported on its own | | setup +225.3 / +434.2 / +543.8 ps, hold +61.4 / +40.8 / +26.8 ps at SS / TT / FF | setup +213.9 ps at SS; hold +27.0 ps at FF |
-| lane products | | setup +300.0 / +513.9 / +623.7 ps, hold +77.3 / +50.4 / +30.5 ps at SS / TT / FF | setup +289.0 ps at SS; hold +28.3 ps at FF |
-| lane fan-in | | setup +199.7 / +421.0 / +541.7 ps, hold +53.6 / +34.7 / +18.3 ps at SS / TT / FF | setup +200.1 ps at SS; hold +18.5 ps at FF |
-| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 273.8 ps at SS, 188.3 ps at FF | 331.5 ps at SS, 206.1 ps at FF |
-| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.5 ps at SS, 53.6 ps at FF | 75.8 ps at SS, 53.7 ps at FF |
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +43.5 ps at SS, +162.0 at TT, +216.1 at FF; shift +71.6 at SS | func +32.7 / +155.2 / +219.9 ps; shift +43.6 ps |
+| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.9 ps at SS, +27.0 at TT, +9.7 at FF | +34.9 ps at SS, +6.1 ps at FF |
+| accumulator loop, reported on its own | | setup +221.9 / +431.7 / +541.9 ps, hold +61.4 / +40.9 / +26.8 ps at SS / TT / FF | setup +213.9 ps at SS; hold +27.0 ps at FF |
+| lane products | | setup +297.5 / +513.2 / +623.4 ps, hold +77.4 / +50.3 / +30.3 ps at SS / TT / FF | setup +289.0 ps at SS; hold +28.3 ps at FF |
+| lane fan-in | | setup +200.6 / +421.8 / +542.5 ps, hold +53.6 / +34.9 / +19.0 ps at SS / TT / FF | setup +200.1 ps at SS; hold +18.5 ps at FF |
+| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 272.8 ps at SS, 187.0 ps at FF | 331.5 ps at SS, 206.1 ps at FF |
+| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.0 ps at SS, 53.5 ps at FF | 75.8 ps at SS, 53.7 ps at FF |
 | SLVT share | at most 25% of cells | 11.6% | 10.2% |
-| static IR drop per rail at SS | at most 3% | 1.44% (9.0 mV) at 63.4 mW, of which 38.9 mW memories | 1.09% (6.9 mV) at 61.9 mW |
+| static IR drop per rail at SS | at most 3% | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories | 1.09% (6.9 mV) at 61.9 mW |
 | report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | 3,283 cycles |
 | lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) | 3 |
 | outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 | 185.868 x 155.790 um, 1.193:1 |
 | utilization | start at 54% | 53.6% at floorplan; 57.9% routed | 53.9%; 58.5% |
-| hold buffers (scan order) | | 8,794 cells, 641.1 um2, of 90,064 placed cells | 10,864 cells, 792.0 um2, of 91,400 (`clean-l3`) |
+| hold buffers (scan order) | | 8,687 at the clock tree stage (`rebuild-l3c`); 8,794 cells, 641.1 um2 routed in `rebuild-l3` | 10,864 cells, 792.0 um2, of 91,400 (`clean-l3`) |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's | both pass | both pass |
-| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692 built, 15 broken at their `scan_in` buffer; shift simulation fails | shift simulation passes |
+| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, but the ECO stage's search finds one V1 corner (V1.S.2) elsewhere; LVS passes | both pass |
+| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; shift simulation passes | shift simulation passes |
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 | the same |
 
 ## What is closed and what is open
@@ -71,31 +71,29 @@ Closed:
 - Constraints by mode, with a written reason for every exception.
 - The flow from RTL to GDS on the designed floorplan, with the die at 1.2:1 (`floor-l3`),
   scan chains ordered by clock leaf after the tree (`cts-order`), SLVT clock cells and a
-  55 ps skew trim window, clock-gate enables buffered as trees, and the scan port buffers
-  and scan enable leaves built before routing, so that the ECO stage reroutes only when
-  it has something to fix.
+  55 ps skew trim window, clock-gate enables buffered as trees, scan port buffers built
+  the right way round, and an ECO stage that reroutes the clock nets whose vias stand too
+  close to a clock gate's own V1 cut (`rebuild-l3b`, `rebuild-l3c`).
+- Two unattended `make signoff` runs from fresh clones ended by themselves
+  (`rebuild-l3b` in 1 h 55 min, `rebuild-l3c` in 5 h 7 min on a slower machine), with every check passing but
+  those named in their records.
 - The hand-off views (`make views`: GDS, LEF, Liberty for `func` and `shift` at SS, TT
-  and FF, netlist, SPEF, and one self-contained SDC for each mode), their checks, and
-  the integration notes.
-- A `make signoff` from a fresh clone, alone on the machine, ran through the flow, the
-  ECO stage and the views without a restart (`rebuild-l3`, 1 h 41 min; detailed routing
-  48 min at a peak of 28.6 GB). It was stopped by hand in its sign-off run, whose
-  failure is listed below, so no unattended run has yet ended with a verdict.
+  and FF, netlist, SPEF, and one self-contained SDC for each mode), their checks, the
+  integration notes, and the sign-off configuration's comparison of the committed views
+  with the built ones (`[[rebuilt]]`).
 - The accumulator loop, lane products and lane fan-in are reported at SS, TT and FF.
 - The review of the floorplan, clock tree and scan changes (`doc/design_review.rst`).
 
 Open:
 
-- Sign-off of the current flow. `rebuild-l3` failed structure and constrained on the
-  backwards `scan_in` port buffers; the fix (7fe22f5) has not been through a whole
-  `make signoff`. The ECO stage's reroute stopped with `DRT-1231` (a pin without access
-  point on an untouched net) and has no retry yet.
-- `runs/signoff.csv` still holds the figures of `clean-l3`; the rebuild moved the power
-  (63.4 against 61.9 mW) and the excepted endpoints (2,828 against 2,830), so the record
-  check fails until a signed-off rebuild is recorded.
-- `views/` and the integration notes' generated tables hold the views of `clean-l3b`
-  (old die). The sign-off configuration does not compare them with a rebuild yet.
-  Release 1.0 has not been made.
+- Sign-off of the current flow: the ECO stage of ea5d5fc has passed its V1 corner search
+  once, run by hand on a copy of `rebuild-l3c`'s routed database (`eco-l3c`), not inside
+  a fresh clone's `make signoff`. Release 1.0, the committed views (still those of
+  `clean-l3b`) and `runs/signoff.csv` (still `clean-l3`) wait for a signed-off database.
+- Routing differs between machines from the same inputs (`rebuild-l3c`), which the
+  exact comparison of the hand-off SDCs (mean clock arrivals to 0.1 ps) does not allow for.
+- The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
+  the ECO stage covers the whole die for that one rule only.
 - The memory row stays packed from the west edge with the reference memory fourth of
   nine: a row spread under the lanes with the reference memory on the centre line gave
   more wire and twice the overflowed tiles for no gain (`floor-l3`).
@@ -105,9 +103,10 @@ Open:
 - Mutants: with the default seed one survivor lies outside what the specification
   defines (`rpt_data` while `rpt_valid` is low) and one is equivalent; with `--seed 2`
   one survivor is equivalent (`runs/mutants-l3.rst`).
-- Detailed routing still peaks at about 28 GB at 8 threads, in its first iteration; the
-  allocator probes of `rebuild-l3` did not lower the peak, so `make signoff` needs the
-  machine to itself.
+- Detailed routing peaks at about 28.7 GB at 8 threads, in its first iterations, and so
+  does the ECO stage's reroute, which routes the whole die again; `make signoff` needs
+  the machine to itself. On the machine of `rebuild-l3c` it took 5 h 7 min,
+  against 1 h 55 min for `rebuild-l3b`.
 
 ## Using the repository
 
