@@ -200,3 +200,34 @@ peak of 30.1 GB. From its log::
 
 No pin lost its access point, so the retry after DRT-1231 did not run. The same ECO
 stage, started from ``6_final`` inside a fresh clone's ``make signoff``, has not been run.
+
+Then, in the same clone, ``make views`` (6.9 minutes; every view check passed, and the
+LEF, the hand-off SDCs and the SS and FF Liberty models are byte for byte those of
+``rebuild-l3c``), ``make views-commit VIEWS_RUN=eco-l3c``, and ``signoff run
+signoff/crimper_bpp.toml --record -j 8 --out build/signoff/record`` (33.2 minutes, peak
+10.1 GB), with ``make own-checks`` beside it::
+
+   PASS  rebuilt      9 of 9 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       (not applicable: recording)
+   SIGNOFF PASS crimper_bpp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+   PASS clock_report 194 s
+   PASS vt_mix 6 s
+   PASS critical_slack 287 s
+   PASS cycle_bound 0 s
+   PASS scan_shift 508 s
+   PASS xcheck 2 s
+   PASS floorplan 8 s
+
+``lock`` is not applicable because the clone has no copy of the locked limits beside it to
+compare with; the limits file in the clone is the committed one. The committed views,
+the generated integration tables and ``runs/signoff.csv`` come from this run. Against ``rebuild-l3c``
+the func setup slack moved from +43.5 / +162.0 / +216.1 to +43.3 / +160.1 / +216.1 ps at
+SS / TT / FF; hold slack, clock insertion and skew, the critical groups, power and IR drop
+are the same to the digits shown in the table above, since only three clock nets were
+rerouted.
+
+What these runs do not show: a fresh clone's ``make signoff`` that passes. The ECO stage
+of ea5d5fc ran by hand, and the views and figures were committed after the run that they
+come from, so the release run of a commit that holds them is still to come.

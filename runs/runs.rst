@@ -217,14 +217,14 @@ without macros. A run that decided something has a record beside this file.
      - `rebuild-l3c`_
    * - eco-l3c
      - ea5d5fc
-     - ECO stage on rebuild-l3c's routed database: no V1 corner left; views and
-       ``--record`` sign-off run not ended at this commit
-     -
-     -
-     -
-     -
-     - 0 (router); no V1 corner
-     -
+     - ECO stage on rebuild-l3c's routed database, views, ``--record`` sign-off run:
+       SIGNOFF PASS
+     - +43.3 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 beyond stock; no V1 corner
+     - 12,730 (57.9%)
      - `rebuild-l3c`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being

@@ -9,37 +9,38 @@ clock, three processing lanes and nine `fakeram7_256x32` memories.
 
 ![Routed three-lane design](doc/images/crimper_bpp_eco_l3c.png)
 
-The routed database of run `eco-l3c` (the ECO stage of commit ea5d5fc on the routed
-database of run `rebuild-l3c`, a fresh clone of commit 8f5b192): the memory row along the
-south edge, lanes in green, yellow and cyan, reduction red, solver dark green, packet unit
-and FIFOs blue, capture and memory read registers purple.
+The routed database of run `eco-l3c` (ECO stage of commit ea5d5fc on the routed database
+of run `rebuild-l3c`, a fresh clone of commit 8f5b192): the memory row along the south
+edge, lanes in green, yellow and cyan, reduction red, solver dark green, packet unit and
+FIFOs blue, capture and memory read registers purple.
 
-**Status: not signed off at this commit.** `make signoff` ran unattended in a fresh clone
-of commit 8f5b192 (run `rebuild-l3c`, `runs/rebuild-l3c.rst`) and ended with SIGNOFF FAIL
-on the two checks that compare a run with committed files, and on nothing else: `record`
-(`runs/signoff.csv` still holds the figures of `clean-l3`, and the power moved from 61.9
-to 63.4 mW) and `rebuilt` (`views/` still holds the views of `clean-l3b`, on the old die).
-Every own check passed on its database. Its ECO stage, which reroutes the clock nets
-whose vias stand too close to a clock gate's own V1 cut (the one DRC marker of run
-`rebuild-l3b`), failed its own check of the new GDS: the reroute left one such corner at
-another clock gate on the same net, which the sign-off deck's sampled windows did not
-meet. Commit ea5d5fc blocks V1 around the cuts of every pin on the rerouted nets. Run
-`eco-l3c`, that ECO stage on the same routed database, rerouted to no violation and left
-no V1 corner on the whole die; its views, sign-off run and recorded figures had not ended
-at this commit. Release 1.0 waits for them and for a fresh clone's `make signoff` of the
-commit that holds them. RTL freeze is at commit bfcf8be, with 11,668 um2 of standard
-cells at scan size.
+**Status: signed off on the database of run `eco-l3c`; release 1.0 has not been made.**
+`make signoff` ran unattended in a fresh clone of commit 8f5b192 (run `rebuild-l3c`,
+`runs/rebuild-l3c.rst`) and ended with SIGNOFF FAIL on the two checks that compare a run
+with committed files and on nothing else: `record` (`runs/signoff.csv` still held the
+figures of `clean-l3`) and `rebuilt` (`views/` still held the views of `clean-l3b`). Its
+ECO stage failed its own check, one V1 corner left by the reroute, which the sign-off
+deck's sampled windows did not meet. Commit ea5d5fc mends the ECO stage; run `eco-l3c`
+is that stage on the same routed database: it rerouted to no violation and left no V1
+corner on the whole die. This commit holds the views, the
+generated integration tables and the recorded figures of `eco-l3c`, whose `signoff run --record`
+gave SIGNOFF PASS, and every own check passed on its database. Release 1.0
+needs a fresh clone of a commit with these files to pass `make signoff` and then
+`signoff run signoff/crimper_bpp.toml --release`; neither has been run, and the flow did
+not give the same routing from the same inputs on two machines (`rebuild-l3b` and
+`rebuild-l3c`), so the exact comparison of the hand-off SDCs may fail on another machine.
+RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size.
 
 ## Targets and results
 
-Figures are from run `rebuild-l3c` (its sign-off run inside `make signoff`) and from
-`make own-checks` on its database, unless the row names another run. Memory paths and power rest on the kit's
+Figures are from the `--record` sign-off run of `eco-l3c` (in a clone of commit ea5d5fc)
+and from `make own-checks` on its database, unless the row names another run. Memory paths and power rest on the kit's
 typical-only `fakeram7_256x32` views (timing derated by 10%), so those figures are
 estimates.
 
-| target | specification | `rebuild-l3c` | `clean-l3b` (signed off, old die) |
+| target | specification | `eco-l3c` | `clean-l3b` (signed off, old die) |
 |---|---|---|---|
-| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +43.5 ps at SS, +162.0 at TT, +216.1 at FF; shift +71.6 at SS | func +32.7 / +155.2 / +219.9 ps; shift +43.6 ps |
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +43.3 ps at SS, +160.1 at TT, +216.1 at FF; shift +71.6 at SS | func +32.7 / +155.2 / +219.9 ps; shift +43.6 ps |
 | hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.9 ps at SS, +27.0 at TT, +9.7 at FF | +34.9 ps at SS, +6.1 ps at FF |
 | accumulator loop, reported on its own | | setup +221.9 / +431.7 / +541.9 ps, hold +61.4 / +40.9 / +26.8 ps at SS / TT / FF | setup +213.9 ps at SS; hold +27.0 ps at FF |
 | lane products | | setup +297.5 / +513.2 / +623.4 ps, hold +77.4 / +50.3 / +30.3 ps at SS / TT / FF | setup +289.0 ps at SS; hold +28.3 ps at FF |
@@ -54,7 +55,7 @@ estimates.
 | utilization | start at 54% | 53.6% at floorplan; 57.9% routed | 53.9%; 58.5% |
 | hold buffers (scan order) | | 8,687 at the clock tree stage (`rebuild-l3c`); 8,794 cells, 641.1 um2 routed in `rebuild-l3` | 10,864 cells, 792.0 um2, of 91,400 (`clean-l3`) |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, but the ECO stage's search finds one V1 corner (V1.S.2) elsewhere; LVS passes | both pass |
+| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes | both pass |
 | scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; shift simulation passes | shift simulation passes |
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 | the same |
 
@@ -86,10 +87,10 @@ Closed:
 
 Open:
 
-- Sign-off of the current flow: the ECO stage of ea5d5fc has passed its V1 corner search
-  once, run by hand on a copy of `rebuild-l3c`'s routed database (`eco-l3c`), not inside
-  a fresh clone's `make signoff`. Release 1.0, the committed views (still those of
-  `clean-l3b`) and `runs/signoff.csv` (still `clean-l3`) wait for a signed-off database.
+- Release 1.0: a fresh clone's `make signoff` with these views and recorded figures, then
+  `signoff run --release`. Not run.
+- The ECO stage of ea5d5fc has run once (`eco-l3c`), by hand on a copy of a routed
+  database, not inside `make signoff`.
 - Routing differs between machines from the same inputs (`rebuild-l3c`), which the
   exact comparison of the hand-off SDCs (mean clock arrivals to 0.1 ps) does not allow for.
 - The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
