@@ -214,10 +214,21 @@ puts "V1 corner nets: [llength $v1_nets]"
 # ECO_EXTRA_PINS, and their nets are routed again as well.
 set extra_nets {}
 if { [info exists ::env(ECO_EXTRA_PINS)] } {
-  foreach pin $::env(ECO_EXTRA_PINS) {
-    set iterm [$block findITerm $pin]
-    if { $iterm eq "NULL" } {
-      set iterm [$block findITerm [string map {\\ ""} $pin]]
+  # The router prints instance names with escaped brackets, as they stand in
+  # the database (u_fifo_out.mem_q\[6\]\[25\]/SE). The words are split on
+  # white space, not read as a Tcl list, which would drop the backslashes.
+  foreach pin [regexp -all -inline {\S+} $::env(ECO_EXTRA_PINS)] {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set plain [string map {\\ ""} $inst_name]
+    set iterm NULL
+    foreach name [list $inst_name $plain [string map {[ \\[ ] \\]} $plain]] {
+      set inst [$block findInst $name]
+      if { $slash > 0 && $inst ne "NULL" } {
+        set iterm [$inst findITerm $term_name]
+        break
+      }
     }
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       error "ECO_EXTRA_PINS: no connected pin $pin"
