@@ -226,6 +226,30 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock; no V1 corner
      - 12,730 (57.9%)
      - `rebuild-l3c`_
+   * - release-a
+     - 5059f52
+     - ``make signoff`` in a clean clone, unattended and alone: the ECO stage stopped
+       (DRT-1231, then the retry found no pin); views, sign-off and own checks failed
+       for want of its database
+     - +32.6 (SS)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - not run
+     - 12,730 (57.9%)
+     - `release-a`_
+   * - release-a-eco
+     - a1d6143
+     - ECO stage on release-a's routed database with the pin retry, views, sign-off run,
+       own checks, by hand: SIGNOFF FAIL (rebuilt only: the views differ from the
+       committed ones); every own check passes
+     - +43.4 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 beyond stock; no V1 corner
+     - 12,730 (57.9%)
+     - `release-a`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -245,6 +269,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _rebuild-l3: rebuild-l3.rst
 .. _rebuild-l3b: rebuild-l3b.rst
 .. _rebuild-l3c: rebuild-l3c.rst
+.. _release-a: release-a.rst
 
 RTL freeze
 ----------

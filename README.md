@@ -15,20 +15,22 @@ edge, lanes in green, yellow and cyan, reduction red, solver dark green, packet 
 FIFOs blue, capture and memory read registers purple.
 
 **Status: signed off on the database of run `eco-l3c`; release 1.0 has not been made.**
-`make signoff` ran unattended in a fresh clone of commit 8f5b192 (run `rebuild-l3c`,
-`runs/rebuild-l3c.rst`) and ended with SIGNOFF FAIL on the two checks that compare a run
-with committed files and on nothing else: `record` (`runs/signoff.csv` still held the
-figures of `clean-l3`) and `rebuilt` (`views/` still held the views of `clean-l3b`). Its
-ECO stage failed its own check, one V1 corner left by the reroute, which the sign-off
-deck's sampled windows did not meet. Commit ea5d5fc mends the ECO stage; run `eco-l3c`
-is that stage on the same routed database: it rerouted to no violation and left no V1
-corner on the whole die. This commit holds the views, the
-generated integration tables and the recorded figures of `eco-l3c`, whose `signoff run --record`
-gave SIGNOFF PASS, and every own check passed on its database. Release 1.0
-needs a fresh clone of a commit with these files to pass `make signoff` and then
-`signoff run signoff/crimper_bpp.toml --release`; neither has been run, and the flow did
-not give the same routing from the same inputs on two machines (`rebuild-l3b` and
-`rebuild-l3c`), so the exact comparison of the hand-off SDCs may fail on another machine.
+Run `eco-l3c` (the ECO stage of commit ea5d5fc on the routed database of `rebuild-l3c`, a
+fresh clone of commit 8f5b192) passed `signoff run --record` (SIGNOFF PASS) and every own
+check; `views/`, the generated integration tables and `runs/signoff.csv` hold its views
+and figures. The release rebuild, `make signoff` in a fresh clone of commit 5059f52 (run
+`release-a`, `runs/release-a.rst`), ran unattended and alone, and stopped in its ECO
+stage: the reroute met a pin without access point (DRT-1231), and the retry for such
+pins could not find the pin by the router's escaped name. Commit a1d6143 mends the retry.
+Run `release-a-eco` is that ECO stage, then the views, the sign-off run and the own
+checks, by hand on the same routed database: the ECO stage rerouted to no violation and
+left no V1 corner, and its sign-off run failed `rebuilt` only, with every own check
+passing. The routing of `release-a` is not that of `rebuild-l3c`, although every stage before detailed routing gave the same figures on the
+same machine: the detailed router's track assignment differs from run to run at 8
+threads. Its hand-off views therefore differ from the committed ones, by more than the
+sign-off's allowance for Liberty figures (1% or 0.5 ps) and in the SDCs' mean clock
+arrivals (224.2 against 223.5 ps at SS), and no fresh clone can pass `[[rebuilt]]` until
+the flow gives the same routing twice.
 RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size.
 
 ## Targets and results
@@ -87,12 +89,18 @@ Closed:
 
 Open:
 
-- Release 1.0: a fresh clone's `make signoff` with these views and recorded figures, then
-  `signoff run --release`. Not run.
-- The ECO stage of ea5d5fc has run once (`eco-l3c`), by hand on a copy of a routed
-  database, not inside `make signoff`.
-- Routing differs between machines from the same inputs (`rebuild-l3c`), which the
-  exact comparison of the hand-off SDCs (mean clock arrivals to 0.1 ps) does not allow for.
+- Release 1.0. The release rebuild of commit 5059f52 (`release-a`) stopped in its ECO
+  stage; the by-hand continuation (`release-a-eco`) fails `rebuilt`, since the routing
+  and so the hand-off views of a rebuild differ from the committed ones.
+  `signoff run --release` has not been run.
+- The detailed router does not repeat: on one machine, from a database equal in every
+  figure through global routing, track assignment and the first iteration differed
+  (20,717 against 20,958 violations; `release-a`), as they did between two machines
+  (`rebuild-l3c`). The committed views can be equal to those of a rebuild only once the
+  routing repeats, for example with the router at one thread (not tried: detailed
+  routing takes 99 minutes at 8 threads here).
+- The ECO stage's retry for pins without access (a1d6143) has run once, by hand
+  (`release-a-eco`), not inside `make signoff`.
 - The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
   the ECO stage covers the whole die for that one rule only.
 - The memory row stays packed from the west edge with the reference memory fourth of
@@ -104,10 +112,10 @@ Open:
 - Mutants: with the default seed one survivor lies outside what the specification
   defines (`rpt_data` while `rpt_valid` is low) and one is equivalent; with `--seed 2`
   one survivor is equivalent (`runs/mutants-l3.rst`).
-- Detailed routing peaks at about 28.7 GB at 8 threads, in its first iterations, and so
-  does the ECO stage's reroute, which routes the whole die again; `make signoff` needs
-  the machine to itself. On the machine of `rebuild-l3c` it took 5 h 7 min,
-  against 1 h 55 min for `rebuild-l3b`.
+- Detailed routing peaks at about 28.9 GB at 8 threads, in its first iterations, and the
+  ECO stage's reroute, which routes the whole die again, at up to 30.8 GB
+  (`release-a-eco`); `make signoff` needs the machine to itself. On the machine of
+  `rebuild-l3c` and `release-a` it took 5 h 7 min, against 1 h 55 min for `rebuild-l3b`.
 
 ## Using the repository
 
