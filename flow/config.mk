@@ -104,6 +104,8 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
+# The nets' terminal order is fixed ahead of the router (net_order.tcl).
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/drt_pre.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_pre.tcl

@@ -402,6 +402,9 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+# As in the routing stage, the nets list their terminals in a fixed order.
+source $::env(FLOW_DIR)/net_order.tcl
+sort_net_terminals
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 {*}$route_args
 step_done detailed_route
 
