@@ -1,14 +1,15 @@
 # TERMINAL ORDER OF THE NETS
-# The detailed router's result depends on the order in which each net lists
-# its instance terminals. The tools do not keep that order from one run to
-# the next: global_connect joins new cells to the supply nets in an order
-# that changes between runs of the same inputs (run release-a against
-# rebuild-l3c: every placement, clock tree and global routing result equal,
-# but the supply nets listed 17 cells of the clock tree stage in another
-# order), and the router then took another path from track assignment on.
+# Runs release-a and rebuild-l3c had equal placement, clock tree and global
+# routing, and their global-route databases, written as DEF, differ only in
+# the order in which the supply nets list the terminals of 16 cells
+# (clock-gate enable drivers and repair buffers, ordered so by the clock tree
+# stage; which command reorders them was not traced). The detailed router's
+# track assignment and all that followed differed between the two, while each
+# database routed again repeated its own track assignment.
 # sort_net_terminals puts the terminals of the supply nets, and of every
 # signal net that has no wiring yet, in order of instance and terminal name.
 # A routed net is left alone, since its wiring refers to its terminals.
+# Databases that differ only in that order then give the router one input.
 # dbITerm connect puts a terminal at the head of the list, so the sorted
 # terminals are connected last to first.
 proc sort_net_terminals { } {

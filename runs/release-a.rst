@@ -103,13 +103,18 @@ up to its track assignment, whose second pass ended with 38,926 vertical and 66,
 horizontal wires against 38,881 and 66,489 in ``rebuild-l3c``. From there the routing
 differs: the first iteration left 20,717 violations against 20,958, and the final report
 gives setup +32.6 against +32.5 ps and hold +9.3 against +9.1 ps (the flow's own figures,
-before the ECO stage). So the detailed router does not give the same routing twice from
-the same database at a fixed thread count, on one machine as on two (``rebuild-l3c``).
+before the ECO stage).
+
+This record first read that as a router that does not repeat itself from the same
+database. That was wrong: the two global-route databases are not the same. Their DEFs
+differ in the order in which the supply nets list 16 cells' terminals, and running the
+router again from each database repeated that run's own track assignment exactly
+(``release-b`` gives the comparison and the change that followed).
 
 This bears on ``[[rebuilt]]``: the hand-off SDCs hold the mean clock arrivals of the
 routed database to 0.1 ps, and the comparison of an SDC with its committed copy is
-exact, so a rebuild can fail it with nothing wrong in the design. Whether it does here is
-recorded under ``release-a-eco`` below.
+exact, so a rebuild whose routing differs fails it. Whether it does here is recorded
+under ``release-a-eco`` below.
 
 release-a-eco
 -------------
@@ -166,8 +171,8 @@ every layer. The Liberty views differ from the committed ones (those of ``eco-l3
 800 to 960 entries each beyond the sign-off's allowance of 1% or 0.5 ps, by up to 12.9 ps
 at SS; the SDCs differ in the mean clock arrivals (core clock at SS 224.2 against 223.5
 ps, TT 173.9 against 173.3, FF 147.8 against 147.3) and the port delays counted from them.
-Pin capacitances of the ports move with the routing too. With the router as it is, no
-commit's committed views can be shown equal to a fresh rebuild's.
+Pin capacitances of the ports move with the routing too. As long as a rebuild's routing
+differs, no commit's committed views can be shown equal to a fresh rebuild's.
 
 Figures of the database (sign-off run)::
 
@@ -211,4 +216,4 @@ These are within 1.5 ps of the figures of ``eco-l3c`` that the README gives.
 
 ``signoff run --release`` was not run: with ``rebuilt`` failing it cannot pass, and the
 views of ``release-a-eco`` were not committed, since no fresh clone would reproduce them
-either.
+either (see ``release-b`` for why the routing differed).
