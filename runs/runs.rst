@@ -250,6 +250,31 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock; no V1 corner
      - 12,730 (57.9%)
      - `release-a`_
+   * - router-repeat
+     - 8f5b192, 5059f52
+     - detailed routing again from the global-route databases of rebuild-l3c and
+       release-a, side by side, stopped in the first iteration: each repeated its own
+       run's track assignment
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release-b`_
+   * - release-b
+     - db67e10
+     - the stages of ``make signoff`` from detailed routing on, on release-a's global-route
+       database, with the nets' terminals sorted: SIGNOFF FAIL (rebuilt only, against the
+       views of eco-l3c); its views committed, ``--record`` SIGNOFF PASS; every own check
+       passes
+     - +42.9 (SS)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 beyond stock; no V1 corner
+     - 12,730 (57.9%)
+     - `release-b`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -270,6 +295,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _rebuild-l3b: rebuild-l3b.rst
 .. _rebuild-l3c: rebuild-l3c.rst
 .. _release-a: release-a.rst
+.. _release-b: release-b.rst
 
 RTL freeze
 ----------

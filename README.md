@@ -7,59 +7,58 @@ a correlation pass and Newton iterations, and reports them to the equalizer befo
 burst ends. This repository holds one flat ASAP7 block, `crimper_bpp`, with a 1.0 GHz core
 clock, three processing lanes and nine `fakeram7_256x32` memories.
 
-![Routed three-lane design](doc/images/crimper_bpp_eco_l3c.png)
+![Routed three-lane design](doc/images/crimper_bpp_release_b.png)
 
-The routed database of run `eco-l3c` (ECO stage of commit ea5d5fc on the routed database
-of run `rebuild-l3c`, a fresh clone of commit 8f5b192): the memory row along the south
-edge, lanes in green, yellow and cyan, reduction red, solver dark green, packet unit and
-FIFOs blue, capture and memory read registers purple.
+The routed database of run `release-b` (the stages of `make signoff` from detailed
+routing on, at commit db67e10, on the global-route database of run `release-a`, a fresh
+clone of commit 5059f52): the memory row along the south edge, lanes in green, yellow and
+cyan, reduction red, solver dark green, packet unit and FIFOs blue, capture and memory
+read registers purple.
 
-**Status: signed off on the database of run `eco-l3c`; release 1.0 has not been made.**
-Run `eco-l3c` (the ECO stage of commit ea5d5fc on the routed database of `rebuild-l3c`, a
-fresh clone of commit 8f5b192) passed `signoff run --record` (SIGNOFF PASS) and every own
-check; `views/`, the generated integration tables and `runs/signoff.csv` hold its views
-and figures. The release rebuild, `make signoff` in a fresh clone of commit 5059f52 (run
-`release-a`, `runs/release-a.rst`), ran unattended and alone, and stopped in its ECO
-stage: the reroute met a pin without access point (DRT-1231), and the retry for such
-pins could not find the pin by the router's escaped name. Commit a1d6143 mends the retry.
-Run `release-a-eco` is that ECO stage, then the views, the sign-off run and the own
-checks, by hand on the same routed database: the ECO stage rerouted to no violation and
-left no V1 corner, and its sign-off run failed `rebuilt` only, with every own check
-passing. The routing of `release-a` is not that of `rebuild-l3c`, although every stage before detailed routing gave the same figures on the
-same machine: the detailed router's track assignment differs from run to run at 8
-threads. Its hand-off views therefore differ from the committed ones, by more than the
-sign-off's allowance for Liberty figures (1% or 0.5 ps) and in the SDCs' mean clock
-arrivals (224.2 against 223.5 ps at SS), and no fresh clone can pass `[[rebuilt]]` until
-the flow gives the same routing twice.
+**Status: signed off on the database of run `release-b`; release 1.0 has not been made.**
+Run `release-b` passed `signoff run --record` (SIGNOFF PASS) and every own check;
+`views/`, the generated integration tables and `runs/signoff.csv` hold its views and
+figures (`runs/release-b.rst`). The release rebuild of commit 5059f52 (`release-a`) had
+routed differently from `rebuild-l3c`, whose views were committed then, so its views
+failed `[[rebuilt]]`. The difference lies in the databases: every placement, clock tree
+and global routing result of the two runs is equal, but the supply nets list 16 cells of
+the clock tree stage in another order, and the router, run again from each database,
+repeated that database's own track assignment. Since commit db67e10 the flow puts the
+terminals of the supply nets and of every unrouted net in name order ahead of the router
+and of the ECO stage's reroute. Release 1.0 needs a fresh clone of a commit with these views to run
+`make signoff` to SIGNOFF PASS, its `rebuilt` check included, and then `signoff run
+--release`; neither has been run on this commit, so whether two clean rebuilds now route
+alike is not yet shown.
 RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size.
 
 ## Targets and results
 
-Figures are from the `--record` sign-off run of `eco-l3c` (in a clone of commit ea5d5fc)
-and from `make own-checks` on its database, unless the row names another run. Memory paths and power rest on the kit's
+Figures are from the `--record` sign-off run of `release-b` (in the clone of `release-a`,
+at commit db67e10) and from `make own-checks` on its database, unless the row names
+another run; the last column gives those of `eco-l3c`, the database signed off before. Memory paths and power rest on the kit's
 typical-only `fakeram7_256x32` views (timing derated by 10%), so those figures are
 estimates.
 
-| target | specification | `eco-l3c` | `clean-l3b` (signed off, old die) |
+| target | specification | `release-b` | `eco-l3c` (signed off before) |
 |---|---|---|---|
-| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +43.3 ps at SS, +160.1 at TT, +216.1 at FF; shift +71.6 at SS | func +32.7 / +155.2 / +219.9 ps; shift +43.6 ps |
-| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.9 ps at SS, +27.0 at TT, +9.7 at FF | +34.9 ps at SS, +6.1 ps at FF |
-| accumulator loop, reported on its own | | setup +221.9 / +431.7 / +541.9 ps, hold +61.4 / +40.9 / +26.8 ps at SS / TT / FF | setup +213.9 ps at SS; hold +27.0 ps at FF |
-| lane products | | setup +297.5 / +513.2 / +623.4 ps, hold +77.4 / +50.3 / +30.3 ps at SS / TT / FF | setup +289.0 ps at SS; hold +28.3 ps at FF |
-| lane fan-in | | setup +200.6 / +421.8 / +542.5 ps, hold +53.6 / +34.9 / +19.0 ps at SS / TT / FF | setup +200.1 ps at SS; hold +18.5 ps at FF |
-| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 272.8 ps at SS, 187.0 ps at FF | 331.5 ps at SS, 206.1 ps at FF |
-| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.0 ps at SS, 53.5 ps at FF | 75.8 ps at SS, 53.7 ps at FF |
-| SLVT share | at most 25% of cells | 11.6% | 10.2% |
-| static IR drop per rail at SS | at most 3% | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories | 1.09% (6.9 mV) at 61.9 mW |
-| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | 3,283 cycles |
-| lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) | 3 |
-| outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 | 185.868 x 155.790 um, 1.193:1 |
-| utilization | start at 54% | 53.6% at floorplan; 57.9% routed | 53.9%; 58.5% |
-| hold buffers (scan order) | | 8,687 at the clock tree stage (`rebuild-l3c`); 8,794 cells, 641.1 um2 routed in `rebuild-l3` | 10,864 cells, 792.0 um2, of 91,400 (`clean-l3`) |
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +42.9 ps at SS, +161.6 at TT, +215.2 at FF; shift +71.8 at SS | func +43.3 ps at SS, +160.1 at TT, +216.1 at FF; shift +71.6 at SS |
+| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.0 ps at SS, +27.8 at TT, +9.9 at FF | +42.9 ps at SS, +27.0 at TT, +9.7 at FF |
+| accumulator loop, reported on its own |  | setup +226.0 / +435.0 / +544.8 ps, hold +62.5 / +41.5 / +27.3 ps at SS / TT / FF | setup +221.9 / +431.7 / +541.9 ps, hold +61.4 / +40.9 / +26.8 ps at SS / TT / FF |
+| lane products |  | setup +292.8 / +510.6 / +621.7 ps, hold +76.9 / +49.8 / +29.9 ps at SS / TT / FF | setup +297.5 / +513.2 / +623.4 ps, hold +77.4 / +50.3 / +30.3 ps at SS / TT / FF |
+| lane fan-in |  | setup +198.8 / +420.1 / +540.7 ps, hold +53.4 / +34.6 / +16.8 ps at SS / TT / FF | setup +200.6 / +421.8 / +542.5 ps, hold +53.6 / +34.9 / +19.0 ps at SS / TT / FF |
+| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 272.7 ps at SS, 187.1 ps at FF | 272.8 ps at SS, 187.0 ps at FF |
+| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.3 ps at SS, 53.5 ps at FF | 63.0 ps at SS, 53.5 ps at FF |
+| SLVT share | at most 25% of cells | 11.6% | 11.6% |
+| static IR drop per rail at SS | at most 3% | 1.44% (9.0 mV) at 63.4 mW, of which 38.9 mW memories | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories |
+| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | 3,283 cycles (margin 139) |
+| lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) |
+| outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 |
+| utilization | start at 54% | 53.6% at floorplan; 57.9% routed | 53.6% at floorplan; 57.9% routed |
+| hold buffers (scan order) |  | 8,687 at the clock tree stage (`release-a`, whose clock tree `release-b` keeps); 8,856 cells, 645.6 um2 routed | 8,687 at the clock tree stage (`rebuild-l3c`) |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes | both pass |
-| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; shift simulation passes | shift simulation passes |
-| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 | the same |
+| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes |
+| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; shift simulation passes | 16 chains of 617 to 692; shift simulation passes |
+| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 |
 
 ## What is closed and what is open
 
@@ -80,6 +79,10 @@ Closed:
 - Two unattended `make signoff` runs from fresh clones ended by themselves
   (`rebuild-l3b` in 1 h 55 min, `rebuild-l3c` in 5 h 7 min on a slower machine), with every check passing but
   those named in their records.
+- The one difference that the DEFs show between the global-route databases of two clean
+  rebuilds, the supply nets' order of 16 cells' terminals, is put in name order ahead of
+  the router since commit db67e10; from one database the router repeated its track
+  assignment exactly (`release-b`).
 - The hand-off views (`make views`: GDS, LEF, Liberty for `func` and `shift` at SS, TT
   and FF, netlist, SPEF, and one self-contained SDC for each mode), their checks, the
   integration notes, and the sign-off configuration's comparison of the committed views
@@ -89,18 +92,17 @@ Closed:
 
 Open:
 
-- Release 1.0. The release rebuild of commit 5059f52 (`release-a`) stopped in its ECO
-  stage; the by-hand continuation (`release-a-eco`) fails `rebuilt`, since the routing
-  and so the hand-off views of a rebuild differ from the committed ones.
-  `signoff run --release` has not been run.
-- The detailed router does not repeat: on one machine, from a database equal in every
-  figure through global routing, track assignment and the first iteration differed
-  (20,717 against 20,958 violations; `release-a`), as they did between two machines
-  (`rebuild-l3c`). The committed views can be equal to those of a rebuild only once the
-  routing repeats, for example with the router at one thread (not tried: detailed
-  routing takes 99 minutes at 8 threads here).
+- Release 1.0. A fresh clone of a commit with the views of `release-b` has not yet run
+  `make signoff`; only such a run shows that its `rebuilt` check passes, that is, that
+  two clean rebuilds now route alike. `signoff run --release` has not been run.
+- Two routers from the two terminal-sorted databases were not run side by side (two do
+  not fit the machine's memory), so equal routing from them is shown only as far as the
+  DEFs (equal) and, from each unsorted database, the track assignment (repeated). The
+  placement databases of two runs also differ in bytes where their DEFs are equal; what
+  differs there was not found. Which command of the clock tree stage reorders the supply
+  nets was not traced.
 - The ECO stage's retry for pins without access (a1d6143) has run once, by hand
-  (`release-a-eco`), not inside `make signoff`.
+  (`release-a-eco`), not inside `make signoff`; `release-b`'s ECO stage met no such pin.
 - The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
   the ECO stage covers the whole die for that one rule only.
 - The memory row stays packed from the west edge with the reference memory fourth of
@@ -114,8 +116,9 @@ Open:
   one survivor is equivalent (`runs/mutants-l3.rst`).
 - Detailed routing peaks at about 28.9 GB at 8 threads, in its first iterations, and the
   ECO stage's reroute, which routes the whole die again, at up to 30.8 GB
-  (`release-a-eco`); `make signoff` needs the machine to itself. On the machine of
-  `rebuild-l3c` and `release-a` it took 5 h 7 min, against 1 h 55 min for `rebuild-l3b`.
+  (`release-a-eco`; 31.4 GB in `release-b`); `make signoff` needs the machine to itself.
+  On the machine of `rebuild-l3c` and `release-a` it took 5 h 7 min, against 1 h 55 min
+  for `rebuild-l3b`.
 
 ## Using the repository
 
@@ -135,7 +138,7 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scri
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13,
 Python 3.11 with pytest, `bc`, and GNU `time` (`/usr/bin/time`), with which `make signoff`
 logs each part's run time and peak memory to `build/signoff_times.txt`. `make signoff`
-needs about 29 GB of free memory for detailed routing, so it runs with nothing beside it. `.ci/run` installs pytest and the Debian packages it
+needs about 32 GB of free memory for detailed routing and the ECO stage's reroute, so it runs with nothing beside it. `.ci/run` installs pytest and the Debian packages it
 uses; the EDA tools come with the machine.
 
 The block is flat, so flat timing across a hierarchy does not apply.
