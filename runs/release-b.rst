@@ -176,6 +176,20 @@ Slack of the named groups, setup at SS / TT / FF and hold at SS / TT / FF, in ps
      - +198.8 / +420.1 / +540.7
      - +53.4 / +34.6 / +16.8
 
+release-c: a fresh clone of the commit with these views
+-------------------------------------------------------
+
+``make signoff`` in a fresh clone of commit 3cf1d15 (the views of ``release-b``) started
+at 05:22 UTC on 2026-12-22, alone but for ``make ci`` in its first 40 minutes. It needs
+about five hours, so it cannot end within the session that started it, and it is not the
+release run. Its databases were compared with ``release-a``'s as they came:
+``1_synth`` to ``3_2_place_iop`` are equal in bytes, ``3_3_place_gp`` to ``3_place``
+differ in bytes (120 of 44,005,118 in ``3_3_place_gp``), and ``5_1_grt`` written as DEF
+differs from both ``release-a``'s and ``rebuild-l3c``'s in the same 16 cells' supply
+terminals, in a third order. Sorted by ``flow/net_order.tcl``, it writes a DEF equal to
+that of ``release-a``'s sorted ``5_1_grt``, the database that ``release-b`` routed, and
+its global routing guides are equal to ``release-a``'s in bytes.
+
 What this run is not
 --------------------
 

@@ -275,6 +275,18 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock; no V1 corner
      - 12,730 (57.9%)
      - `release-b`_
+   * - release-c
+     - 3cf1d15
+     - ``make signoff`` in a clean clone, started with too little of its session left to
+       end; compared through global routing: after the terminal sort its database
+       writes the DEF that release-b routed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release-b`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.

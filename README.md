@@ -92,9 +92,12 @@ Closed:
 
 Open:
 
-- Release 1.0. A fresh clone of a commit with the views of `release-b` has not yet run
+- Release 1.0. No fresh clone of a commit with the views of `release-b` has ended
   `make signoff`; only such a run shows that its `rebuilt` check passes, that is, that
-  two clean rebuilds now route alike. `signoff run --release` has not been run.
+  two clean rebuilds now route alike. One, of commit 3cf1d15 (`release-c`), started at
+  05:22 UTC on 2026-12-22 and needs about five hours, longer than its session had left;
+  its global-route database, once sorted, writes a DEF equal to the one that
+  `release-b` routed. `signoff run --release` has not been run.
 - Two routers from the two terminal-sorted databases were not run side by side (two do
   not fit the machine's memory), so equal routing from them is shown only as far as the
   DEFs (equal) and, from each unsorted database, the track assignment (repeated). The
