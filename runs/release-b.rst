@@ -188,7 +188,11 @@ differ in bytes (120 of 44,005,118 in ``3_3_place_gp``), and ``5_1_grt`` written
 differs from both ``release-a``'s and ``rebuild-l3c``'s in the same 16 cells' supply
 terminals, in a third order. Sorted by ``flow/net_order.tcl``, it writes a DEF equal to
 that of ``release-a``'s sorted ``5_1_grt``, the database that ``release-b`` routed, and
-its global routing guides are equal to ``release-a``'s in bytes.
+its global routing guides are equal to ``release-a``'s in bytes. Yet its detailed
+routing, after the same sort, ended track assignment with 38,835 vertical and 66,304
+horizontal wires, against 38,822 and 66,276 in ``release-b``: the sort is not enough, the
+two databases still differ in something that their DEFs do not show, and a fresh
+clone's views will not equal these. What that is was not found.
 
 What this run is not
 --------------------

@@ -97,7 +97,10 @@ Open:
   two clean rebuilds now route alike. One, of commit 3cf1d15 (`release-c`), started at
   05:22 UTC on 2026-12-22 and needs about five hours, longer than its session had left;
   its global-route database, once sorted, writes a DEF equal to the one that
-  `release-b` routed. `signoff run --release` has not been run.
+  `release-b` routed, yet its track assignment differs (38,835 and 66,304 wires against
+  38,822 and 66,276), so the sort is not enough and `rebuilt` will fail again: the
+  databases still differ in something that their DEFs do not show, not yet found.
+  `signoff run --release` has not been run.
 - Two routers from the two terminal-sorted databases were not run side by side (two do
   not fit the machine's memory), so equal routing from them is shown only as far as the
   DEFs (equal) and, from each unsorted database, the track assignment (repeated). The
