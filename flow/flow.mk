@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -C $(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final eco eco-fix eco-fix-gds ci-place flow-clean
+.PHONY: synth floorplan place cts grt canonical route final eco eco-fix eco-fix-gds ci-place flow-clean
 
 synth:
 	$(ORFS) synth
@@ -36,10 +36,28 @@ cts:
 grt:
 	$(ORFS) 5_1_grt
 
-route:
+# Global routing, then its database in canonical form: written as DEF with
+# its guides and read again in a session of its own (canonical_db.tcl), so
+# that two runs of one commit give the detailed router equal bytes. The
+# database as global routing wrote it is kept as 5_1_grt_raw.odb. A database
+# that is canonical already is left alone.
+CANONICAL_ODB  = $(FLOW_RESULTS)/5_1_grt_canonical.odb
+CANONICAL_WORK = $(FLOW_WORK)/objects/asap7/crimper_bpp/base/canonical
+
+canonical:
+	$(ORFS) 5_1_grt
+	export CANONICAL_IN=$(FLOW_RESULTS)/5_1_grt.odb CANONICAL_OUT=$(CANONICAL_ODB) \
+	  CANONICAL_WORK=$(CANONICAL_WORK); \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/canonical_db.tcl RUN_LOG_NAME_STEM=5_1_canonical
+	if [ -f $(CANONICAL_ODB) ]; then \
+	  mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_raw.odb && \
+	  mv $(CANONICAL_ODB) $(FLOW_RESULTS)/5_1_grt.odb; \
+	fi
+
+route: canonical
 	$(ORFS) route
 
-final:
+final: canonical
 	$(ORFS) finish
 
 # Changes to the final database that need no new routing.
