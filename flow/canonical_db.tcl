@@ -170,6 +170,26 @@ if { $soft_partial != [llength $soft_boxes] } {
 set read_def_path [file join $work read.def]
 write_text $read_def_path $text
 
+# The masters' pins hold the global router's pin access points, which belong
+# to the block: destroyed with it, they would be left dangling (the detailed
+# router then crashed reading them). They are cleared first, and the detailed
+# router computes pin access again.
+set cleared 0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        set sets [llength [$mpin getPinAccess]]
+        for { set index 0 } { $index < $sets } { incr index } {
+          $mpin clearPinAccess $index
+        }
+        incr cleared $sets
+      }
+    }
+  }
+}
+puts "canonical_db: $cleared pin access lists of master pins cleared"
+
 odb::dbChip_destroy [$block getChip]
 read_def $read_def_path
 set read_guides_path [file join $work read.guide]

@@ -41,6 +41,10 @@ grt:
 # that two runs of one commit give the detailed router equal bytes. The
 # database as global routing wrote it is kept as 5_1_grt_raw.odb. A database
 # that is canonical already is left alone.
+# Not yet part of route and final: run canonical-a (runs/canonical-a.rst)
+# found the detailed router crashing in its pin access reader
+# (dbMPin::getPinAccess) on the canonical database, also after the masters'
+# pin access lists were cleared.
 CANONICAL_ODB  = $(FLOW_RESULTS)/5_1_grt_canonical.odb
 CANONICAL_WORK = $(FLOW_WORK)/objects/asap7/crimper_bpp/base/canonical
 
@@ -54,10 +58,10 @@ canonical:
 	  mv $(CANONICAL_ODB) $(FLOW_RESULTS)/5_1_grt.odb; \
 	fi
 
-route: canonical
+route:
 	$(ORFS) route
 
-final: canonical
+final:
 	$(ORFS) finish
 
 # Changes to the final database that need no new routing.

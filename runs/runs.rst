@@ -287,6 +287,18 @@ without macros. A run that decided something has a record beside this file.
      -
      -
      - `release-b`_
+   * - canonical-a
+     - 12ffc3c, 363f846
+     - two clean clones to global routing, then the DEF round trip: raw databases differ
+       from global placement on, canonical ones equal in bytes; detailed routing crashed
+       on the canonical database
+     -
+     -
+     -
+     -
+     -
+     -
+     - `canonical-a`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -308,6 +320,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _rebuild-l3c: rebuild-l3c.rst
 .. _release-a: release-a.rst
 .. _release-b: release-b.rst
+.. _canonical-a: canonical-a.rst
 
 RTL freeze
 ----------

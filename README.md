@@ -27,8 +27,10 @@ repeated that database's own track assignment. Since commit db67e10 the flow put
 terminals of the supply nets and of every unrouted net in name order ahead of the router
 and of the ECO stage's reroute. Release 1.0 needs a fresh clone of a commit with these views to run
 `make signoff` to SIGNOFF PASS, its `rebuilt` check included, and then `signoff run
---release`; neither has been run on this commit, so whether two clean rebuilds now route
-alike is not yet shown.
+--release`. Run `release-c` showed that the sort is not enough. Run `canonical-a` showed
+that two clean runs give global-route databases that differ in bytes from global
+placement on but become equal when written as DEF and read again (`make canonical`); the
+detailed router crashes on such a database, so the flow does not use it yet.
 RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size.
 
 ## Targets and results
@@ -101,6 +103,9 @@ Open:
   38,822 and 66,276), so the sort is not enough and `rebuilt` will fail again: the
   databases still differ in something that their DEFs do not show, not yet found.
   `signoff run --release` has not been run.
+- The DEF round trip of the global-route database (`make canonical`, run `canonical-a`)
+  makes two runs' databases equal, but the detailed router crashes reading the result
+  (signal 11 in `dbMPin::getPinAccess`); not yet found why.
 - Two routers from the two terminal-sorted databases were not run side by side (two do
   not fit the machine's memory), so equal routing from them is shown only as far as the
   DEFs (equal) and, from each unsorted database, the track assignment (repeated). The
