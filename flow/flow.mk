@@ -37,14 +37,11 @@ grt:
 	$(ORFS) 5_1_grt
 
 # Global routing, then its database in canonical form: written as DEF with
-# its guides and read again in a session of its own (canonical_db.tcl), so
-# that two runs of one commit give the detailed router equal bytes. The
-# database as global routing wrote it is kept as 5_1_grt_raw.odb. A database
-# that is canonical already is left alone.
-# Not yet part of route and final: run canonical-a (runs/canonical-a.rst)
-# found the detailed router crashing in its pin access reader
-# (dbMPin::getPinAccess) on the canonical database, also after the masters'
-# pin access lists were cleared.
+# its guides and read into a new database in a session of its own
+# (canonical_db.tcl, steps write and read), so that two runs of one commit
+# give the detailed router equal bytes. The database as global routing wrote
+# it is kept as 5_1_grt_raw.odb. A database that is canonical already is left
+# alone (the write step then leaves no state.tcl).
 CANONICAL_ODB  = $(FLOW_RESULTS)/5_1_grt_canonical.odb
 CANONICAL_WORK = $(FLOW_WORK)/objects/asap7/crimper_bpp/base/canonical
 
@@ -52,16 +49,19 @@ canonical:
 	$(ORFS) 5_1_grt
 	export CANONICAL_IN=$(FLOW_RESULTS)/5_1_grt.odb CANONICAL_OUT=$(CANONICAL_ODB) \
 	  CANONICAL_WORK=$(CANONICAL_WORK); \
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/canonical_db.tcl RUN_LOG_NAME_STEM=5_1_canonical
-	if [ -f $(CANONICAL_ODB) ]; then \
+	export CANONICAL_STEP=write; $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/canonical_db.tcl \
+	  RUN_LOG_NAME_STEM=5_1_canonical_write && \
+	if [ -f $(CANONICAL_WORK)/state.tcl ]; then \
+	  export CANONICAL_STEP=read; $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/canonical_db.tcl \
+	    RUN_LOG_NAME_STEM=5_1_canonical_read && \
 	  mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_raw.odb && \
 	  mv $(CANONICAL_ODB) $(FLOW_RESULTS)/5_1_grt.odb; \
 	fi
 
-route:
+route: canonical
 	$(ORFS) route
 
-final:
+final: canonical
 	$(ORFS) finish
 
 # Changes to the final database that need no new routing.
