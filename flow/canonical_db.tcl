@@ -23,7 +23,8 @@
 # What DEF does not carry is saved before and restored after: the soft flag
 # of the placement blockages, the properties of the block (bus bit order, the
 # repair limits), of instances and of nets, and the global connection rules
-# (which the final stage's global_connect applies to the cells added later).
+# (which the final stage's global_connect applies to the cells added later),
+# and the signal type of the masters' terminals where the flow changed it.
 # The round trip must lose nothing else: the DEF and the guides written again
 # from the new database must equal the first ones byte for byte, and the
 # attributes that DEF does not carry (proc private_state) and the libraries
@@ -225,8 +226,20 @@ if { $step eq "write" } {
       [expr { $region eq "NULL" ? "" : [$region getName] }] \
       [$rule getInstPattern] [$rule getPinPattern]]
   }
+  # The signal type of the masters' terminals: the flow sets the memories'
+  # clk to CLOCK (from the Liberty clock pin, at floorplan), which their LEF
+  # gives as SIGNAL.
+  set terminal_types {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        lappend terminal_types [list [$master getName] [$mterm getName] [$mterm getSigType]]
+      }
+    }
+  }
   set saved [dict create \
     soft_boxes $soft_boxes \
+    terminal_types $terminal_types \
     block_properties [property_values $block] \
     properties $properties \
     rules $rules \
@@ -266,6 +279,21 @@ if { [info exists ::env(ADDITIONAL_LEFS)] } {
     read_lef $lef
   }
 }
+set retyped {}
+foreach entry [dict get $saved terminal_types] {
+  lassign $entry master_name mterm_name type
+  set master [[ord::get_db] findMaster $master_name]
+  set mterm [expr { $master eq "NULL" ? "NULL" : [$master findMTerm $mterm_name] }]
+  if { $mterm eq "NULL" } {
+    error "canonical_db: terminal $master_name/$mterm_name not found in the LEFs"
+  }
+  if { [$mterm getSigType] ne $type } {
+    $mterm setSigType $type
+    lappend retyped "$master_name/$mterm_name $type"
+  }
+}
+puts "canonical_db: master terminals given the flow's signal type: [llength $retyped] ([join $retyped {, }])"
+
 read_def $read_def_path
 read_guides $read_guides_path
 set block [ord::get_db_block]
