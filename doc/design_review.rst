@@ -279,7 +279,7 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
      - None: the lanes are not fenced, and placement spreads every lane over the width
        above the row; the packed row gave less wirelength and congestion than a spread
        one.
-     - run ``floor-l3``; the layout picture of run ``release-b``
+     - run ``floor-l3``; the layout picture of run ``release-d``
    * - C4
      - The chain-end rule was stated for the first stitch only; after the second
        ordering a first synchronizer stage could end a chain.

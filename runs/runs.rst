@@ -299,6 +299,42 @@ without macros. A run that decided something has a record beside this file.
      -
      -
      - `canonical-a`_
+   * - canonical-b
+     - 2422cac, 52e5bff, 942a60d
+     - the flow's gcd design: the one-session round trip reproduced the router's crash, a
+       new session for the read step routes; on crimper_bpp the library check found the
+       memories' clk typed CLOCK by the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - `canonical-b`_
+   * - release-d
+     - 52e5bff, 942a60d
+     - ``make signoff`` in a clean clone, alone, through global routing; then, with the
+       signal-type fix, the parts after ``flow-clean`` on the kept stages: SIGNOFF FAIL
+       (rebuilt only, against release-b's views); its views committed (9e08cef),
+       ``--record`` SIGNOFF PASS; every own check passes
+     - +41.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 beyond stock; no V1 corner
+     - 12,730 (57.9%)
+     - `release-d`_
+   * - r2
+     - 942a60d
+     - ``make canonical`` in a second clean clone, beside release-d's ECO stage: every
+       stage database and the canonical global-route database equal to release-d's
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release-d`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -321,6 +357,8 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _release-a: release-a.rst
 .. _release-b: release-b.rst
 .. _canonical-a: canonical-a.rst
+.. _canonical-b: canonical-b.rst
+.. _release-d: release-d.rst
 
 RTL freeze
 ----------

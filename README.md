@@ -7,56 +7,56 @@ a correlation pass and Newton iterations, and reports them to the equalizer befo
 burst ends. This repository holds one flat ASAP7 block, `crimper_bpp`, with a 1.0 GHz core
 clock, three processing lanes and nine `fakeram7_256x32` memories.
 
-![Routed three-lane design](doc/images/crimper_bpp_release_b.png)
+![Routed three-lane design](doc/images/crimper_bpp_release_d.png)
 
-The routed database of run `release-b` (the stages of `make signoff` from detailed
-routing on, at commit db67e10, on the global-route database of run `release-a`, a fresh
-clone of commit 5059f52): the memory row along the south edge, lanes in green, yellow and
-cyan, reduction red, solver dark green, packet unit and FIFOs blue, capture and memory
-read registers purple.
+The routed database of run `release-d` (a fresh clone of commit 52e5bff through global
+routing, then commit 942a60d from the canonical global-route database on): the memory
+row along the south edge, lanes in green, yellow and cyan, reduction red, solver dark
+green, packet unit and FIFOs blue, capture and memory read registers purple. The picture
+is written by `flow/image.tcl` from that run's final database.
 
-**Status: signed off on the database of run `release-b`; release 1.0 has not been made.**
-Run `release-b` passed `signoff run --record` (SIGNOFF PASS) and every own check;
-`views/`, the generated integration tables and `runs/signoff.csv` hold its views and
-figures (`runs/release-b.rst`). The release rebuild of commit 5059f52 (`release-a`) had
-routed differently from `rebuild-l3c`, whose views were committed then, so its views
-failed `[[rebuilt]]`. The difference lies in the databases: every placement, clock tree
-and global routing result of the two runs is equal, but the supply nets list 16 cells of
-the clock tree stage in another order, and the router, run again from each database,
-repeated that database's own track assignment. Since commit db67e10 the flow puts the
-terminals of the supply nets and of every unrouted net in name order ahead of the router
-and of the ECO stage's reroute. Release 1.0 needs a fresh clone of a commit with these views to run
-`make signoff` to SIGNOFF PASS, its `rebuilt` check included, and then `signoff run
---release`. Run `release-c` showed that the sort is not enough. Run `canonical-a` showed
-that two clean runs give global-route databases that differ in bytes from global
-placement on but become equal when written as DEF and read again (`make canonical`); the
-detailed router crashes on such a database, so the flow does not use it yet.
-RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan size.
+**Status: signed off on the database of run `release-d`; release 1.0 has not been made.**
+Run `release-d` passed `signoff run --record` (SIGNOFF PASS, `rebuilt` included) at
+commit 9e08cef and every own check; `views/`, the generated integration tables and
+`runs/signoff.csv` hold its views and figures (`runs/release-d.rst`). Two clean rebuilds
+of one commit used to route differently, so the committed views failed `[[rebuilt]]` in
+the next rebuild (`release-a`, `release-c`). Since commit 942a60d, `make route` and
+`make final` first put the global-route database in canonical form (`make canonical`,
+`flow/canonical_db.tcl`): written as DEF with its guides and read into a new database in
+a session of its own, so that objects are numbered in DEF order, with a check that
+nothing was lost. Its first, one-session form made the detailed router crash; the
+two-session form routes (`runs/canonical-b.rst`). In `release-d` and a second clean clone
+(`r2`) every stage database and the canonical global-route database were equal in
+bytes. Release 1.0 needs a fresh clone of a commit with these views to run `make
+signoff` unattended to SIGNOFF PASS, `rebuilt` included, and then `signoff run
+--release`; that has not been run. RTL freeze is at commit bfcf8be, with 11,668 um2 of
+standard cells at scan size.
 
 ## Targets and results
 
-Figures are from the `--record` sign-off run of `release-b` (in the clone of `release-a`,
-at commit db67e10) and from `make own-checks` on its database, unless the row names
-another run; the last column gives those of `eco-l3c`, the database signed off before. Memory paths and power rest on the kit's
+Figures are from the `--record` sign-off run of `release-d` (in its clone, at commit
+9e08cef) and from `make own-checks` on its database, unless the row names another run;
+the last column gives those of `release-b`, the database signed off before (at commit
+db67e10). Memory paths and power rest on the kit's
 typical-only `fakeram7_256x32` views (timing derated by 10%), so those figures are
 estimates.
 
-| target | specification | `release-b` | `eco-l3c` (signed off before) |
+| target | specification | `release-d` | `release-b` (signed off before) |
 |---|---|---|---|
-| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +42.9 ps at SS, +161.6 at TT, +215.2 at FF; shift +71.8 at SS | func +43.3 ps at SS, +160.1 at TT, +216.1 at FF; shift +71.6 at SS |
-| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.0 ps at SS, +27.8 at TT, +9.9 at FF | +42.9 ps at SS, +27.0 at TT, +9.7 at FF |
-| accumulator loop, reported on its own |  | setup +226.0 / +435.0 / +544.8 ps, hold +62.5 / +41.5 / +27.3 ps at SS / TT / FF | setup +221.9 / +431.7 / +541.9 ps, hold +61.4 / +40.9 / +26.8 ps at SS / TT / FF |
-| lane products |  | setup +292.8 / +510.6 / +621.7 ps, hold +76.9 / +49.8 / +29.9 ps at SS / TT / FF | setup +297.5 / +513.2 / +623.4 ps, hold +77.4 / +50.3 / +30.3 ps at SS / TT / FF |
-| lane fan-in |  | setup +198.8 / +420.1 / +540.7 ps, hold +53.4 / +34.6 / +16.8 ps at SS / TT / FF | setup +200.6 / +421.8 / +542.5 ps, hold +53.6 / +34.9 / +19.0 ps at SS / TT / FF |
-| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 272.7 ps at SS, 187.1 ps at FF | 272.8 ps at SS, 187.0 ps at FF |
-| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.3 ps at SS, 53.5 ps at FF | 63.0 ps at SS, 53.5 ps at FF |
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +41.5 ps at SS, +159.6 at TT, +216.0 at FF; shift +69.9 at SS | func +42.9 ps at SS, +161.6 at TT, +215.2 at FF; shift +71.8 at SS |
+| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.2 ps at SS, +27.9 at TT, +9.7 at FF | +42.0 ps at SS, +27.8 at TT, +9.9 at FF |
+| accumulator loop, reported on its own |  | setup +220.2 / +430.5 / +541.0 ps, hold +61.4 / +40.8 / +26.8 ps at SS / TT / FF | setup +226.0 / +435.0 / +544.8 ps, hold +62.5 / +41.5 / +27.3 ps at SS / TT / FF |
+| lane products |  | setup +301.0 / +515.2 / +624.5 ps, hold +76.5 / +49.6 / +29.9 ps at SS / TT / FF | setup +292.8 / +510.6 / +621.7 ps, hold +76.9 / +49.8 / +29.9 ps at SS / TT / FF |
+| lane fan-in |  | setup +198.2 / +419.8 / +540.7 ps, hold +53.6 / +34.8 / +16.9 ps at SS / TT / FF | setup +198.8 / +420.1 / +540.7 ps, hold +53.4 / +34.6 / +16.8 ps at SS / TT / FF |
+| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 273.7 ps at SS, 188.0 ps at FF | 272.7 ps at SS, 187.1 ps at FF |
+| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.4 ps at SS, 53.5 ps at FF | 63.3 ps at SS, 53.5 ps at FF |
 | SLVT share | at most 25% of cells | 11.6% | 11.6% |
-| static IR drop per rail at SS | at most 3% | 1.44% (9.0 mV) at 63.4 mW, of which 38.9 mW memories | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories |
+| static IR drop per rail at SS | at most 3% | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories | 1.44% (9.0 mV) at 63.4 mW, of which 38.9 mW memories |
 | report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | 3,283 cycles (margin 139) |
 | lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) |
 | outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 |
 | utilization | start at 54% | 53.6% at floorplan; 57.9% routed | 53.6% at floorplan; 57.9% routed |
-| hold buffers (scan order) |  | 8,687 at the clock tree stage (`release-a`, whose clock tree `release-b` keeps); 8,856 cells, 645.6 um2 routed | 8,687 at the clock tree stage (`rebuild-l3c`) |
+| hold buffers (scan order) |  | 8,687 at the clock tree stage; the routed count was not taken | 8,687 at the clock tree stage (`release-a`, whose clock tree `release-b` keeps); 8,856 cells, 645.6 um2 routed |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
 | DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes |
 | scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; shift simulation passes | 16 chains of 617 to 692; shift simulation passes |
@@ -81,10 +81,16 @@ Closed:
 - Two unattended `make signoff` runs from fresh clones ended by themselves
   (`rebuild-l3b` in 1 h 55 min, `rebuild-l3c` in 5 h 7 min on a slower machine), with every check passing but
   those named in their records.
-- The one difference that the DEFs show between the global-route databases of two clean
-  rebuilds, the supply nets' order of 16 cells' terminals, is put in name order ahead of
-  the router since commit db67e10; from one database the router repeated its track
-  assignment exactly (`release-b`).
+- Detailed routing starts from a canonical global-route database (`make canonical`,
+  since commit 942a60d): two clean clones gave equal stage databases and equal canonical
+  databases (`release-d`, `r2`), and from the canonical database the router routed to 0
+  violations; its round-trip check has been seen failing, on lost properties, reversed
+  guides, an extra LEF and the memories' clock pin type (`canonical-a`, `canonical-b`).
+- Every part of `make signoff` ran in a fresh clone on this machine, alone (`release-d`:
+  synthesis to global routing 36 min, detailed routing 40 min at 28.4 GB, ECO stage
+  23 min at 30.5 GB, views 4 min, sign-off run 18 min, own checks 8 min); it was
+  restarted by hand once, after global routing, for the signal-type fix, so it does not
+  count as an unattended run.
 - The hand-off views (`make views`: GDS, LEF, Liberty for `func` and `shift` at SS, TT
   and FF, netlist, SPEF, and one self-contained SDC for each mode), their checks, the
   integration notes, and the sign-off configuration's comparison of the committed views
@@ -94,26 +100,17 @@ Closed:
 
 Open:
 
-- Release 1.0. No fresh clone of a commit with the views of `release-b` has ended
-  `make signoff`; only such a run shows that its `rebuilt` check passes, that is, that
-  two clean rebuilds now route alike. One, of commit 3cf1d15 (`release-c`), started at
-  05:22 UTC on 2026-12-22 and needs about five hours, longer than its session had left;
-  its global-route database, once sorted, writes a DEF equal to the one that
-  `release-b` routed, yet its track assignment differs (38,835 and 66,304 wires against
-  38,822 and 66,276), so the sort is not enough and `rebuilt` will fail again: the
-  databases still differ in something that their DEFs do not show, not yet found.
-  `signoff run --release` has not been run.
-- The DEF round trip of the global-route database (`make canonical`, run `canonical-a`)
-  makes two runs' databases equal, but the detailed router crashes reading the result
-  (signal 11 in `dbMPin::getPinAccess`); not yet found why.
-- Two routers from the two terminal-sorted databases were not run side by side (two do
-  not fit the machine's memory), so equal routing from them is shown only as far as the
-  DEFs (equal) and, from each unsorted database, the track assignment (repeated). The
-  placement databases of two runs also differ in bytes where their DEFs are equal; what
-  differs there was not found. Which command of the clock tree stage reorders the supply
-  nets was not traced.
+- Release 1.0. No fresh clone of a commit with the views of `release-d` has run `make
+  signoff`; only such a run shows that its `rebuilt` check passes, that is, that two
+  clean rebuilds now route alike. The evidence so far: equal canonical databases from
+  two clean clones (`release-d`, `r2`) and, from one database, a repeated track
+  assignment (`release-b`); two routers were not run side by side, since two do not fit
+  the machine's memory. `signoff run --release` has not been run.
+- Why the placement databases of two runs differed in bytes in earlier runs
+  (`canonical-a`, `release-b`) and not in `release-d` and `r2` was not found; the
+  canonical database hides such differences from the router but does not explain them.
 - The ECO stage's retry for pins without access (a1d6143) has run once, by hand
-  (`release-a-eco`), not inside `make signoff`; `release-b`'s ECO stage met no such pin.
+  (`release-a-eco`), not inside `make signoff`; the ECO stages of `release-b` and `release-d` met no such pin.
 - The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
   the ECO stage covers the whole die for that one rule only.
 - The memory row stays packed from the west edge with the reference memory fourth of
@@ -125,11 +122,12 @@ Open:
 - Mutants: with the default seed one survivor lies outside what the specification
   defines (`rpt_data` while `rpt_valid` is low) and one is equivalent; with `--seed 2`
   one survivor is equivalent (`runs/mutants-l3.rst`).
-- Detailed routing peaks at about 28.9 GB at 8 threads, in its first iterations, and the
-  ECO stage's reroute, which routes the whole die again, at up to 30.8 GB
-  (`release-a-eco`; 31.4 GB in `release-b`); `make signoff` needs the machine to itself.
-  On the machine of `rebuild-l3c` and `release-a` it took 5 h 7 min, against 1 h 55 min
-  for `rebuild-l3b`.
+- Detailed routing peaks at 28.4 GB at 8 threads and the ECO stage's reroute, which
+  routes the whole die again, at 30.5 GB (`release-d`); `make signoff` needs the machine
+  to itself. The router's log puts the growth in the workers of its first iteration
+  (3.5 GB after track assignment, 25.3 GB at the iteration's end), not in the design,
+  guides or pin access; whether the allocator holds it after the workers end was not
+  tested, and it has not been brought down.
 
 ## Using the repository
 
