@@ -10,7 +10,7 @@ include views.mk
 
 # QUICK CHECKS
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_liberty_order.py
 
 rom:
 	$(PYTHON) model/sincos.py
