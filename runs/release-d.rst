@@ -168,3 +168,13 @@ release-d itself does not count: it was restarted after the ``read`` step's stop
 its kept stages. That the router gives equal routing from equal canonical databases
 rests on release-b's repeated track assignment and on r2's equal databases; only the
 release run shows it in full.
+
+Models in arc order
+-------------------
+
+After run release-e (its record), ``make views`` ran again in this clone at commit
+4ef053e, on the same database, with the timing models' ``timing()`` groups put in
+order: 212 s, PASS; the six models were committed (7eb1fa1), the LEF and SDCs were
+unchanged. ``signoff run --record -j 6`` at 7eb1fa1, from 23:48 UTC beside release-e's
+last parts: 1,308 s, ``SIGNOFF PASS crimper_bpp: 28 passed`` (``rebuilt`` 9 of 9), with
+``runs/signoff.csv`` unchanged.

@@ -316,7 +316,8 @@ without macros. A run that decided something has a record beside this file.
      - ``make signoff`` in a clean clone, alone, through global routing; then, with the
        signal-type fix, the parts after ``flow-clean`` on the kept stages: SIGNOFF FAIL
        (rebuilt only, against release-b's views); its views committed (9e08cef),
-       ``--record`` SIGNOFF PASS; every own check passes
+       ``--record`` SIGNOFF PASS, again at 7eb1fa1 with the models in arc order; every own
+       check passes
      - +41.5 (SS)
      - 0
      - +9.7 (FF)
@@ -324,6 +325,18 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock; no V1 corner
      - 12,730 (57.9%)
      - `release-d`_
+   * - release-e
+     - 435f26d
+     - ``make signoff`` in a clean clone, unattended and alone, 2 h 8 min: canonical, routed
+       and ECO databases equal to release-d's; SIGNOFF FAIL on rebuilt alone (two shift
+       models list one input's arcs in the other order); every own check passes
+     - +41.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 beyond stock; no V1 corner
+     - 12,730 (57.9%)
+     - `release-e`_
    * - r2
      - 942a60d
      - ``make canonical`` in a second clean clone, beside release-d's ECO stage: every
@@ -359,6 +372,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _canonical-a: canonical-a.rst
 .. _canonical-b: canonical-b.rst
 .. _release-d: release-d.rst
+.. _release-e: release-e.rst
 
 RTL freeze
 ----------

@@ -17,20 +17,24 @@ is written by `flow/image.tcl` from that run's final database.
 
 **Status: signed off on the database of run `release-d`; release 1.0 has not been made.**
 Run `release-d` passed `signoff run --record` (SIGNOFF PASS, `rebuilt` included) at
-commit 9e08cef and every own check; `views/`, the generated integration tables and
-`runs/signoff.csv` hold its views and figures (`runs/release-d.rst`). Two clean rebuilds
-of one commit used to route differently, so the committed views failed `[[rebuilt]]` in
-the next rebuild (`release-a`, `release-c`). Since commit 942a60d, `make route` and
-`make final` first put the global-route database in canonical form (`make canonical`,
-`flow/canonical_db.tcl`): written as DEF with its guides and read into a new database in
-a session of its own, so that objects are numbered in DEF order, with a check that
-nothing was lost. Its first, one-session form made the detailed router crash; the
-two-session form routes (`runs/canonical-b.rst`). In `release-d` and a second clean clone
-(`r2`) every stage database and the canonical global-route database were equal in
-bytes. Release 1.0 needs a fresh clone of a commit with these views to run `make
-signoff` unattended to SIGNOFF PASS, `rebuilt` included, and then `signoff run
---release`; that has not been run. RTL freeze is at commit bfcf8be, with 11,668 um2 of
-standard cells at scan size.
+commit 9e08cef, and again at commit 7eb1fa1 with its timing models written in arc order,
+and every own check; `views/`, the generated integration tables and `runs/signoff.csv`
+hold its views and figures (`runs/release-d.rst`). Two clean rebuilds of one commit used
+to route differently, so the committed views failed `[[rebuilt]]` in the next rebuild
+(`release-a`, `release-c`). Since commit 942a60d, `make route` and `make final` first put
+the global-route database in canonical form (`make canonical`, `flow/canonical_db.tcl`):
+written as DEF with its guides and read into a new database in a session of its own, so
+that objects are numbered in DEF order, with a check that nothing was lost
+(`runs/canonical-b.rst`). Run `release-e`, a fresh clone of commit 435f26d, ran `make
+signoff` unattended and alone in 2 h 8 min: its raw global-route database differed from
+`release-d`'s, its canonical, routed and ECO databases were equal to them in bytes, and
+every check passed but `rebuilt`, since the model writer had listed one input's arcs
+against the two clocks in the other order in two of the six timing models
+(`runs/release-e.rst`). The models are now written with their arcs in order (commit
+4ef053e). Release 1.0 needs a fresh clone of commit 7eb1fa1 or later to run `make
+signoff` to SIGNOFF PASS, `rebuilt` included, and then `signoff run --release`; that has
+not been run. RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan
+size.
 
 ## Targets and results
 
@@ -86,11 +90,10 @@ Closed:
   databases (`release-d`, `r2`), and from the canonical database the router routed to 0
   violations; its round-trip check has been seen failing, on lost properties, reversed
   guides, an extra LEF and the memories' clock pin type (`canonical-a`, `canonical-b`).
-- Every part of `make signoff` ran in a fresh clone on this machine, alone (`release-d`:
-  synthesis to global routing 36 min, detailed routing 40 min at 28.4 GB, ECO stage
-  23 min at 30.5 GB, views 4 min, sign-off run 18 min, own checks 8 min); it was
-  restarted by hand once, after global routing, for the signal-type fix, so it does not
-  count as an unattended run.
+- An unattended `make signoff` from a fresh clone, alone, ends by itself on this machine
+  in 2 h 8 min at a peak of 30.4 GB (`release-e`: `make final` 75 min, ECO stage 24 min,
+  views 3 min, sign-off run 17 min, own checks 9 min), with every check passing but
+  `rebuilt` (above).
 - The hand-off views (`make views`: GDS, LEF, Liberty for `func` and `shift` at SS, TT
   and FF, netlist, SPEF, and one self-contained SDC for each mode), their checks, the
   integration notes, and the sign-off configuration's comparison of the committed views
@@ -100,17 +103,16 @@ Closed:
 
 Open:
 
-- Release 1.0. No fresh clone of a commit with the views of `release-d` has run `make
-  signoff`; only such a run shows that its `rebuilt` check passes, that is, that two
-  clean rebuilds now route alike. The evidence so far: equal canonical databases from
-  two clean clones (`release-d`, `r2`) and, from one database, a repeated track
-  assignment (`release-b`); two routers were not run side by side, since two do not fit
-  the machine's memory. `signoff run --release` has not been run.
-- Why the placement databases of two runs differed in bytes in earlier runs
-  (`canonical-a`, `release-b`) and not in `release-d` and `r2` was not found; the
+- Release 1.0. No fresh clone of a commit with the ordered models (7eb1fa1 or later) has
+  run `make signoff`; `release-e` showed every database from the canonical global-route
+  one on equal to `release-d`'s and every view equal but for the arc order that is now
+  fixed, so such a run should pass `rebuilt`, but that is not shown until it is run.
+  `signoff run --release` ran only on `release-e`, where `rebuilt` failed.
+- Why the placement databases of two runs differ in bytes (`canonical-a`, `release-b`,
+  `release-e`), and in some pairs not (`release-d` and `r2`), was not found; the
   canonical database hides such differences from the router but does not explain them.
 - The ECO stage's retry for pins without access (a1d6143) has run once, by hand
-  (`release-a-eco`), not inside `make signoff`; the ECO stages of `release-b` and `release-d` met no such pin.
+  (`release-a-eco`), not inside `make signoff`; the ECO stages of `release-b`, `release-d` and `release-e` met no such pin.
 - The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
   the ECO stage covers the whole die for that one rule only.
 - The memory row stays packed from the west edge with the reference memory fourth of
@@ -135,7 +137,8 @@ The test command, which CI runs:
 
     make ci
 
-It checks the generated files against their generators, runs the model tests, the bench on
+It checks the generated files against their generators, runs the model tests and the test
+of the timing models' arc order, the bench on
 a four-lane copy, the four-state reset simulation, `signoff run --only
 lock,design,bench,coverage`, the mutants, and the flow through global placement with its
 checks and `signoff run --early`. Other targets: `make bench`, `make model-test`,
