@@ -148,7 +148,7 @@ VIEWS_RUN=name` (copies the committable ones into `views/`), `make signoff`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13,
-Python 3.11 with pytest, `bc`, and GNU `time` (`/usr/bin/time`), with which `make signoff`
+Python 3.11 with pytest, `tclsh` 8.6, `bc`, and GNU `time` (`/usr/bin/time`), with which `make signoff`
 logs each part's run time and peak memory to `build/signoff_times.txt`. `make signoff`
 needs about 32 GB of free memory for detailed routing and the ECO stage's reroute, so it runs with nothing beside it. `.ci/run` installs pytest and the Debian packages it
 uses; the EDA tools come with the machine.
