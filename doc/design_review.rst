@@ -147,10 +147,10 @@ First round: budgets
      - The solver works on 24-bit mantissas with a shared exponent.
      - bench figure ``report_cycles``; solver cycle count in the run records
    * - B5
-     - The memories draw up to 37.7 mW with sign-off's addition, not 13.5.
+     - The memories draw about 38 mW with sign-off's addition, not 13.5.
      - minor
      - The grid is designed for the total that sign-off uses.
-     - sign-off ``power`` and ``ir``
+     - sign-off ``power`` and ``ir`` (38.9 mW for the nine memories in run ``release-d``)
 
 Second round
 ------------

@@ -11,8 +11,9 @@ serving eight of its 16 upstream subcarriers, and both are the same hardened blo
 
 The figures in these notes come from run release-d, every stage of ``make signoff`` in a
 fresh clone (commit 52e5bff through global routing, commit 942a60d from the canonical
-global-route database on), unless a table names another run. The tables marked as generated are written from the committed views by
-``make views-commit`` and change with every rebuild. The die is 186.948 x 155.790 um
+global-route database on), unless a table names another run. The tables marked as generated are written by
+``make views-commit`` from the committed views, and the scan table from the run's list of
+chains, so they change with every rebuild. The die is 186.948 x 155.790 um
 (1.2:1).
 
 Instantiation
@@ -24,9 +25,16 @@ interface notes, section Ports). The block is instantiated with no parameter ove
 must not change it. Every view is built at that value, and the cycle bound of the report
 is the one for three lanes (the specification, section Cycle budget).
 
-Every output comes straight from a register, and every input goes straight into a
-register except ``rpt_ready`` and ``fab_out_ready``, which drive the load enable of their
-output registers. No path runs from an input to an output without a register.
+Every output comes straight from a register. Every data input goes straight into a
+register, except ``rpt_ready`` and ``fab_out_ready``, which drive the load enable of their
+output registers. The resets and test controls are the exceptions:
+
+* ``core_rst_n`` and ``fab_rst_n`` reset their domain's two synchronizer flops
+  asynchronously, and in ``scan_mode`` they drive the domain reset through a multiplexer.
+* ``scan_mode`` selects that multiplexer in each domain.
+* ``scan_en`` drives the SE pins of the scan flops and of the clock gates.
+
+No path runs from an input to an output without a register.
 
 Views
 -----
@@ -94,8 +102,18 @@ Pins
 
 .. include:: generated/pins.rst
 
-No signal of the block goes above M7. M7, M8 and M9 carry its supply mesh over the whole
-outline, so top-level signals must not cross the block on M8 or M9. The supply pins are
+The pins of each edge take consecutive slots 0.192 um apart in the order of the table,
+alternating between the edge's two layers, and each bus rises with its bit index from
+south to north on the west and east edges and from west to east on the north edge. On the
+west edge ``chan_data[127:0]`` lies south of ``core_rst_n``, ``core_clk`` and
+``chan_valid``, and ``chan_data[255:128]`` north of them. On the south edge
+``scan_in[i]`` (M5) and ``scan_out[i]`` (M7) of chain i, for i from 0 to 14, are a pair
+centred near (i + 0.5) x 12.463 um, the pair of chain 15 is at 184.9 um, and ``scan_en``
+and ``scan_mode`` are at 96.5 um. The committed LEF gives the exact position of every bit.
+
+No signal of the block goes above M7. M7 and M8 carry its supply mesh over the core, and
+the M9 straps run to the die edge, so top-level signals must not cross the block on M8 or
+M9. The supply pins are
 the block's M9 straps, which run from the south to the north edge.
 
 The channelizer should sit to the west, the equalizer to the east and the fabric
@@ -126,6 +144,7 @@ Clocks and resets
 
 The ``core_clk`` figures are the latest sink and the spread of every sink (registers,
 memories and clock gates), measured by the project's clock report on run release-d. The
+memories' clock pins rest on their typical-only view, so the figures are estimates. The
 channelizer and the equalizer are balanced to the same insertion delay as the block, so
 the top should deliver ``core_clk`` to the three blocks with equal mean arrival at their
 registers. Any difference between them comes out of the port budgets below.
@@ -213,7 +232,7 @@ Hand-off constraints
 The hand-off SDC of each mode is the sign-off SDC of that mode with every port delay
 turned into a number. It keeps the clocks, the uncertainties, the derates, the driving
 cell and load, the case analysis, and every exception with its reason. It sources
-nothing, so it needs neither the sign-off helper nor the clock tree.
+nothing, so it needs neither the sign-off command's scripts nor the clock tree.
 
 The numbers are taken at SS, the corner of the budgets. The mean SS arrival of the
 port's clock is added to each input budget and taken from each output budget, so the

@@ -115,9 +115,16 @@ Ports
      - south
      - scan chains
 
-Every output comes straight from a register. Every input goes straight into a register,
-except ``rpt_ready`` and ``fab_out_ready``, which drive the load enable of their output
-registers. No path runs from an input to an output without a register.
+Every output comes straight from a register. Every data input goes straight into a
+register, except ``rpt_ready`` and ``fab_out_ready``, which drive the load enable of their
+output registers. The resets and test controls are the exceptions:
+
+* ``core_rst_n`` and ``fab_rst_n`` reset their domain's two synchronizer flops
+  asynchronously, and in ``scan_mode`` they drive the domain reset through a multiplexer.
+* ``scan_mode`` selects that multiplexer in each domain.
+* ``scan_en`` drives the SE pins of the scan flops and of the clock gates.
+
+No path runs from an input to an output without a register.
 
 Handshakes
 ----------

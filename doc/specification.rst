@@ -853,16 +853,19 @@ What sits where
       +--------------------------------------------------------------------+
                    south: scan ports
 
-* Each lane sits over its own memories.
-* The reduction and accumulators sit above the centre of the lanes, so that every lane's
-  terms travel about the same distance, and the solver beside them.
-* The capture registers are at the west edge beside the channelizer pins, and the 256-bit
-  write bus runs east along the top of the memory row.
-* The report registers are at the east edge, east of the memory row.
-* The packet unit and both FIFOs are under the fabric pins in the east half of the north
-  edge.
+The sketch gives the intent. The block has no fences, and the layout picture of run
+``release-d`` shows where placement put each unit:
 
-We start without fences and add them only where placement shows a need. The four-lane
+* Lane 0 spreads over the west third above the row and lane 1 over the middle, both
+  reaching down into the channels around their memories. Lane 2 fills the east part of
+  the core, beside and above the east end of the row, rather than over its own memories.
+* The reduction and accumulators sit east of the centre, between lane 1 and lane 2, and
+  the solver in the north-east corner.
+* The capture and memory read registers are mostly at the west edge beside the channelizer
+  pins and in the channels of the row.
+* The packet unit and both FIFOs sit at the north edge under and west of the fabric pins.
+
+No fence was added, because no run showed a miss that a fence would cure. The four-lane
 trial (run ``place-l4``) put the reduction and the fourth lane east of the packed row.
 
 Keep-outs
@@ -907,7 +910,8 @@ every 0.384 um.
      - centred at 3/4 of the width, 72 pins over 14 um
    * - south
      - M5, M7
-     - ``scan_in[i]`` and ``scan_out[i]`` for chain i, then ``scan_en``, ``scan_mode``
+     - ``scan_in[i]`` and ``scan_out[i]`` for chain i, and the test controls ``scan_en``
+       and ``scan_mode``
      - chain i of 0 to 14 under the middle of the i-th of 15 equal strips from the west,
        chain 15 near the east corner, the test controls just east of the middle
 
@@ -965,11 +969,11 @@ Sign-off computes the power at SS from the workload run, and the grid is designe
 total.
 
 * The memories' Liberty gives 1.345 pJ for each clock edge, rise and fall, so 2.69 mW
-  while a memory is clocked at 1.0 GHz. Sign-off adds 1.5 mW for each memory, which gives
-  4.19 mW each and at most 37.7 mW for the nine. The Liberty is a typical view, so these
-  are estimates.
-* The logic's power comes from the activity of the workload run on the final netlist. It
-  is not known yet.
+  while a memory is clocked at 1.0 GHz, and 0.013 pJ for each transition of a signal pin.
+  Sign-off adds 1.5 mW for each memory. In run ``release-d`` the nine memories drew
+  38.9 mW together. The Liberty is a typical view, so these are estimates.
+* The logic's power comes from the activity of the workload run on the final netlist. In
+  run ``release-d`` the block drew 63.4 mW at SS, 24.5 mW of it outside the memories.
 
 The static drop is held to 3% of the supply on each rail at SS, which is 18.9 mV of the
 0.63 V on VDD and on VSS separately.
@@ -982,7 +986,8 @@ buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``). The port buffers, the clock-gat
 (``ICGx8DC``), the leaf buffers and the trim buffers are SLVT as well. In run cts-order
 they raised the SLVT share from 10.2% to 11.4% of the cells, against the 25% cap, and
 took 54 ps (14%) off the insertion delay at SS, on estimated parasitics. The share was
-11.6% in run ``rebuild-l3``.
+11.6% in run ``release-d``, where the clock nets are driven by 1,184 SLVT cells: 655
+gate copies, the two port buffers, and 527 buffers of the tree, the leaves and the trim.
 
 * The tree builder would give the memories a macro tree of their own, clocked well ahead
   of the registers around them. Their clock pins are therefore taken off the net before
@@ -1016,9 +1021,10 @@ took 54 ps (14%) off the insertion delay at SS, on estimated parasitics. The sha
 * The insertion delay is held to 350 ps and the skew to 80 ps over every sink, memories
   included, at SS and at FF. With that skew every register, and so every port register,
   is within 80 ps of the mean arrival that the port budgets count from. The tree aims at
-  320 ps of insertion delay and 70 ps of skew at SS. In run ``rebuild-l3`` the routed
-  tree, on extracted parasitics, gave 273.8 ps and 63.5 ps at SS, and 188.3 ps and
-  53.6 ps at FF.
+  320 ps of insertion delay and 70 ps of skew at SS. In run ``release-d`` the routed
+  tree, on extracted parasitics, gave 273.7 ps and 63.4 ps at SS, and 188.0 ps and
+  53.5 ps at FF. The memories' clock pins rest on their typical-only view, so these
+  figures are estimates.
 * After the tree the constraints are read again with propagated clocks, the scan chains
   are ordered again and their ports buffered (section Scan), and timing is repaired at
   both corners with a hold margin of 20 ps.
@@ -1066,13 +1072,17 @@ The block is full scan.
   list of chains in the results is rewritten in this order.
 * In run ``cts-order`` the new order alone cut the hold buffers of the clock tree stage
   from 10,642 to 8,489. The routed database of run ``rebuild-l3`` holds 8,794 hold
-  buffers, against 10,864 in run ``clean-l3``.
+  buffers, against 10,864 in run ``clean-l3``. Run ``release-d`` added 8,687 at the clock
+  tree stage.
 * After the second ordering every scan port without a buffer of its own gets a
   ``BUFx4f`` beside its pin, so that a ``scan_in`` port drives only the buffer's input
   and a ``scan_out`` port is driven only by the buffer's output.
 * No chain ends on the first stage of a synchronizer, whose output would then reach a
   port. If it would, the last flop that is not such a stage is moved to the end, at the
   first stitch and again after the second ordering.
+* Scan enable nets with more than 24 SE loads, or with loads more than 20 um apart, are
+  split by location into groups within both, each behind a ``BUFx6f`` at its centre. In run
+  ``signoff-l3`` an unsplit net of 66 loads missed the slew limit once routed.
 * In ``scan_mode`` each domain's reset comes straight from its port, so that the tester
   controls the resets.
 * Shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1.

@@ -188,4 +188,4 @@ the floorplan check.
 What this run does not show: one uninterrupted ``make signoff``. The flow up to
 ``6_final`` came from ``make signoff`` at 3188052, whose flow inputs are the same as
 f29cfc7's except ``flow/eco_fix.tcl``. The ECO, views, sign-off run and own checks were
-started by hand with the same targets and commands, the ECO at 6 threads instead of 8.
+started as separate commands with the same targets, the ECO at 6 threads instead of 8.

@@ -2,12 +2,12 @@ rebuild-l3: make signoff with the new scan order, clock tree, outline and enable
 ======================================================================================
 
 ``make signoff`` ran alone on the machine in a fresh clone of commit ed018ca, with the flow
-at 8 threads, from 05:47 UTC. It was not restarted, and it was stopped by hand at 07:28
+at 8 threads, from 05:47 UTC. It was not restarted, and it was stopped at 07:28
 in its sign-off run. The commit carries the
 changes of runs ``cts-order`` (scan order by leaf group, SLVT clock cells, trim window of
 55 ps) and ``floor-l3`` (1.2:1 die, packed memory row, gate enable trees), and builds the
 scan port buffers and scan enable leaves after the clock tree, so that the ECO stage has
-nothing left to reroute. A first start at commit 69353d2 was stopped by hand in its clock
+nothing left to reroute. A first start at commit 69353d2 was stopped in its clock
 tree stage, 17 minutes in, once the clock tree stage of the working build had shown
 105.6 ps of skew at SS on estimates with the 70 ps trim window (see ``cts-order``).
 That first start's ``make signoff`` went on in its removed checkout for a few minutes and

@@ -229,5 +229,5 @@ are the same to the digits shown in the table above, since only three clock nets
 rerouted.
 
 What these runs do not show: a fresh clone's ``make signoff`` that passes. The ECO stage
-of ea5d5fc ran by hand, and the views and figures were committed after the run that they
+of ea5d5fc ran outside ``make signoff``, and the views and figures were committed after the run that they
 come from, so the release run of a commit that holds them is still to come.

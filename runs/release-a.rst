@@ -31,7 +31,7 @@ The script read the list of pins as a Tcl list, which drops the backslashes of t
 router's escaped brackets, and then looked the pin up by a name that is not in the
 database. The retry had never run before on a real stop: ``rebuild-l3c`` and ``eco-l3c``
 met no DRT-1231. Commit a1d6143 splits the list on white space and finds each pin by its
-instance (escaped or plain name) and terminal. It was tried by hand on this run's
+instance (escaped or plain name) and terminal. It was tried in a session of its own on this run's
 ``6_final`` database: both spellings of the pin give its net (``net6391``, a scan enable
 net), and a pin that does not exist still stops the stage.
 
@@ -119,7 +119,7 @@ under ``release-a-eco`` below.
 release-a-eco
 -------------
 
-The rest of ``make signoff`` by hand in the same clone, checked out at commit a1d6143 (the
+The rest of ``make signoff`` as separate commands in the same clone, checked out at commit a1d6143 (the
 mended retry), on the database of ``release-a``, from 21:59 UTC, alone on the machine
 (a shell script of the ECO stage's commands as ``make eco-fix`` writes them, with the pin of ``release-a``'s stop given to the first attempt, then ``make views``,
 ``signoff run signoff/crimper_bpp.toml -j 8 --out build/signoff/full`` and ``make

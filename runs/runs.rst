@@ -241,7 +241,7 @@ without macros. A run that decided something has a record beside this file.
    * - release-a-eco
      - a1d6143
      - ECO stage on release-a's routed database with the pin retry, views, sign-off run,
-       own checks, by hand: SIGNOFF FAIL (rebuilt only: the views differ from the
+       own checks, outside ``make signoff``: SIGNOFF FAIL (rebuilt only: the views differ from the
        committed ones); every own check passes
      - +43.4 (SS)
      - 0

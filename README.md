@@ -111,7 +111,7 @@ Open:
 - Why the placement databases of two runs differ in bytes (`canonical-a`, `release-b`,
   `release-e`), and in some pairs not (`release-d` and `r2`), was not found; the
   canonical database hides such differences from the router but does not explain them.
-- The ECO stage's retry for pins without access (a1d6143) has run once, by hand
+- The ECO stage's retry for pins without access (a1d6143) has run once, outside `make signoff`
   (`release-a-eco`), not inside `make signoff`; the ECO stages of `release-b`, `release-d` and `release-e` met no such pin.
 - The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
   the ECO stage covers the whole die for that one rule only.
