@@ -150,7 +150,7 @@ First round: budgets
      - The memories draw about 38 mW with sign-off's addition, not 13.5.
      - minor
      - The grid is designed for the total that sign-off uses.
-     - sign-off ``power`` and ``ir`` (38.9 mW for the nine memories in run ``release-d``)
+     - sign-off ``power`` and ``ir`` (38.9 mW for the nine memories in run ``release-f``)
 
 Second round
 ------------
@@ -263,7 +263,7 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
        sinks and leaves of 24 they are over 400 leaves alone and nearer 2% of the cells.
      - minor
      - The specification gives the measured share instead (10.2% to 11.4%).
-     - the own check ``vt_mix`` (11.6% in run ``rebuild-l3``)
+     - the own check ``vt_mix`` (11.6% in run ``release-f``)
    * - C2
      - With a 20 ps hold margin most scan links still take a hold buffer, which adds
        cells and area after the outline was frozen.
@@ -271,7 +271,7 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
      - None: the margin is kept, because sign-off's hold at FF is the limit and the
        margin covers the difference between the flow's and sign-off's parasitics. The
        hold buffers and their area are recorded before and after the new order.
-     - runs ``cts-order`` and ``rebuild-l3`` (8,794 hold buffers, 57.9% utilization)
+     - runs ``cts-order`` and ``release-f`` (8,687 hold buffers at the clock tree stage, 57.9% utilization)
    * - C3
      - With the packed row the columns above lanes 0, 1 and 2 are 45, 45 and 27 um wide,
        so lane 2 would be much denser than the others if it stayed over its memories.
@@ -279,25 +279,26 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
      - None: the lanes are not fenced, and placement spreads every lane over the width
        above the row; the packed row gave less wirelength and congestion than a spread
        one.
-     - run ``floor-l3``; the layout picture of run ``release-d``
+     - run ``floor-l3``; the layout picture of run ``release-f``
    * - C4
      - The chain-end rule was stated for the first stitch only; after the second
        ordering a first synchronizer stage could end a chain.
      - serious
      - The rule is applied after both orderings, and the specification says so.
-     - sign-off's crossings check (passed in run ``rebuild-l3``) and the own check
-       ``scan_shift`` (failed there on the backwards ``scan_in`` buffers, not on a chain end)
+     - sign-off's crossings check and the own check ``scan_shift``, both passed in run
+       ``release-f`` (in run ``rebuild-l3`` ``scan_shift`` failed on the backwards
+       ``scan_in`` buffers, not on a chain end)
    * - C5
      - The insertion delay margin rests on estimated clock wires on M5.
      - minor
      - None in the plan: the routed insertion and skew are measured at SS and FF.
-     - the own check ``clock_report`` (273.8 and 63.5 ps at SS in run ``rebuild-l3``)
+     - the own check ``clock_report`` (273.7 and 63.4 ps at SS in run ``release-f``)
    * - C6
      - It is unclear whether sign-off adds the 1.5 mW per memory on top of the memory's
        own Liberty power.
      - minor
      - The specification gives both parts, and the IR drop is judged with the sum.
-     - sign-off's power and IR checks (63.4 mW, 1.44% in run ``rebuild-l3``)
+     - sign-off's power and IR checks (63.4 mW, 1.43% in run ``release-f``)
    * - C7
      - Memory timing, and the skew and insertion figures that include the memory clock
        pins, rest on the typical-only memory view, so FF hold at the memories is
@@ -310,7 +311,7 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
      - The power grid's widths and pitches are fixed without a bounded power estimate.
      - minor
      - None: the grid is judged by the measured static drop at the signed-off power.
-     - sign-off's IR check (run ``rebuild-l3``)
+     - sign-off's IR check (run ``release-f``)
    * - C9
      - The block's share of the IR-drop limit is not stated for the parent grid.
      - minor

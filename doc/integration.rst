@@ -9,9 +9,11 @@ to the equalizer as a 13-beat report. The MAC programs it, and receives its stat
 through a 32-bit packet stream on the fabric clock. The hub carries two instances, each
 serving eight of its 16 upstream subcarriers, and both are the same hardened block.
 
-The figures in these notes come from run release-d, every stage of ``make signoff`` in a
-fresh clone (commit 52e5bff through global routing, commit 942a60d from the canonical
-global-route database on), unless a table names another run. The tables marked as generated are written by
+The figures in these notes come from run release-f, release 1.0: ``make signoff`` in a
+fresh clone of commit 3c1d30a, unattended, with SIGNOFF PASS. The committed views and the
+generated tables come from run release-d, whose databases release-f repeated in bytes
+from the canonical global-route database on, and whose views it rebuilt equal. A table
+that names another run is from that run. The tables marked as generated are written by
 ``make views-commit`` from the committed views, and the scan table from the run's list of
 chains, so they change with every rebuild. The die is 186.948 x 155.790 um
 (1.2:1).
@@ -143,7 +145,7 @@ Clocks and resets
      - not capped
 
 The ``core_clk`` figures are the latest sink and the spread of every sink (registers,
-memories and clock gates), measured by the project's clock report on run release-d. The
+memories and clock gates), measured by the project's clock report on run release-f. The
 memories' clock pins rest on their typical-only view, so the figures are estimates. The
 channelizer and the equalizer are balanced to the same insertion delay as the block, so
 the top should deliver ``core_clk`` to the three blocks with equal mean arrival at their
@@ -257,13 +259,13 @@ Power
 -----
 
 Sign-off computes the power at SS with the activity of the workload run of the testbench
-on the final netlist. In run release-d it is 63.4 mW, of which 38.9 mW is the nine
+on the final netlist. In run release-f it is 63.4 mW, of which 38.9 mW is the nine
 memories. The memory figure includes 1.5 mW that sign-off adds to each memory's Liberty
 figure, the figure that the specification assumes for each memory (section Power grid).
 The memory share of the total is therefore an estimate.
 
 The block's static drop, from its M9 pins to its cells, is held to 3% of the supply on
-each rail at SS. It measured 1.43% (9.0 mV) in run release-d. In the chip the drops of
+each rail at SS. It measured 1.43% (9.0 mV) in run release-f. In the chip the drops of
 the levels add, so the top's grid must deliver the supply to the block's M9 pins with a
 drop no larger than the chip's limit less the block's share of 3%.
 

@@ -80,8 +80,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -clk_nets {core_clk fab_clk}
-# The clock cells are SLVT, to shorten the insertion delay. They are about 820
-# cells, well inside the SLVT share.
+# The clock cells are SLVT, to shorten the insertion delay. They are about 1,200
+# cells (1,184 in run release-f), well inside the SLVT share.
 export CTS_PORT_CELL          = BUFx16f_ASAP7_75t_SL
 export CTS_GATE_CELL          = ICGx8DC_ASAP7_75t_SL
 export CTS_GATE_FANOUT        = 24

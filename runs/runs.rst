@@ -348,6 +348,18 @@ without macros. A run that decided something has a record beside this file.
      -
      -
      - `release-d`_
+   * - release-f
+     - 3c1d30a
+     - release 1.0: ``make signoff`` in a clean clone, unattended and alone, 2 h 4 min,
+       SIGNOFF PASS with ``rebuilt`` and every own check; ``--release`` PASS; canonical,
+       routed and ECO databases equal to release-d's
+     - +41.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 beyond stock; no V1 corner
+     - 12,730 (57.9%)
+     - `release-f`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -373,6 +385,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _canonical-b: canonical-b.rst
 .. _release-d: release-d.rst
 .. _release-e: release-e.rst
+.. _release-f: release-f.rst
 
 RTL freeze
 ----------

@@ -7,69 +7,61 @@ a correlation pass and Newton iterations, and reports them to the equalizer befo
 burst ends. This repository holds one flat ASAP7 block, `crimper_bpp`, with a 1.0 GHz core
 clock, three processing lanes and nine `fakeram7_256x32` memories.
 
-![Routed three-lane design](doc/images/crimper_bpp_release_d.png)
+![Routed three-lane design](doc/images/crimper_bpp_release_f.png)
 
-The routed database of run `release-d` (a fresh clone of commit 52e5bff through global
-routing, then commit 942a60d from the canonical global-route database on): the memory
-row along the south edge, lanes in green, yellow and cyan, reduction red, solver dark
-green, packet unit and FIFOs blue, capture and memory read registers purple. The picture
-is written by `flow/image.tcl` from that run's final database.
+The routed database of release 1.0 (run `release-f`, commit 3c1d30a): the memory row
+along the south edge, lanes in green, yellow and cyan, reduction red, solver dark green,
+packet unit and FIFOs blue, capture and memory read registers purple. The picture is
+written by `flow/image.tcl` from that run's ECO database.
 
-**Status: signed off on the database of run `release-d`; release 1.0 has not been made.**
-Run `release-d` passed `signoff run --record` (SIGNOFF PASS, `rebuilt` included) at
-commit 9e08cef, and again at commit 7eb1fa1 with its timing models written in arc order,
-and every own check; `views/`, the generated integration tables and `runs/signoff.csv`
-hold its views and figures (`runs/release-d.rst`). Two clean rebuilds of one commit used
-to route differently, so the committed views failed `[[rebuilt]]` in the next rebuild
-(`release-a`, `release-c`). Since commit 942a60d, `make route` and `make final` first put
-the global-route database in canonical form (`make canonical`, `flow/canonical_db.tcl`):
-written as DEF with its guides and read into a new database in a session of its own, so
-that objects are numbered in DEF order, with a check that nothing was lost
-(`runs/canonical-b.rst`). Run `release-e`, a fresh clone of commit 435f26d, ran `make
-signoff` unattended and alone in 2 h 8 min: its raw global-route database differed from
-`release-d`'s, its canonical, routed and ECO databases were equal to them in bytes, and
-every check passed but `rebuilt`, since the model writer had listed one input's arcs
-against the two clocks in the other order in two of the six timing models
-(`runs/release-e.rst`). The models are now written with their arcs in order (commit
-4ef053e). Release 1.0 needs a fresh clone of commit 7eb1fa1 or later to run `make
-signoff` to SIGNOFF PASS, `rebuilt` included, and then `signoff run --release`; that has
-not been run. RTL freeze is at commit bfcf8be, with 11,668 um2 of standard cells at scan
-size.
+**Status: release 1.0 is commit 3c1d30a, signed off in run `release-f`.** A fresh clone
+of that commit ran `make signoff` unattended and alone in 2 h 4 min and ended with
+SIGNOFF PASS in both modes at every corner, the committed views equal to the ones it
+built (`rebuilt`), and every own check passing. `signoff run --release` then passed on
+the same database, and a `--record` run wrote `runs/signoff.csv` again, unchanged (run
+record `release-f`). Its canonical global-route, routed, final and ECO databases are
+equal in bytes to those of runs `release-d` and `release-e`. The commits after 3c1d30a
+change only documents, run records, the layout picture and a comment in the flow
+configuration. RTL freeze is at
+commit bfcf8be, with 11,668 um2 of standard cells at scan size.
 
 ## Targets and results
 
-Figures are from the `--record` sign-off run of `release-d` (in its clone, at commit
-9e08cef) and from `make own-checks` on its database, unless the row names another run;
-the last column gives those of `release-b`, the database signed off before (at commit
-db67e10). Memory paths and power rest on the kit's
-typical-only `fakeram7_256x32` views (timing derated by 10%), so those figures are
-estimates.
+Figures are from run `release-f` at commit 3c1d30a: its `--record` sign-off run and the
+own checks of its `make signoff`. Memory paths, power, and the clock figures, which
+include the memories' clock pins, rest on the kit's typical-only `fakeram7_256x32` views
+(memory timing derated by 10%), so those figures are estimates.
 
-| target | specification | `release-d` | `release-b` (signed off before) |
-|---|---|---|---|
-| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +41.5 ps at SS, +159.6 at TT, +216.0 at FF; shift +69.9 at SS | func +42.9 ps at SS, +161.6 at TT, +215.2 at FF; shift +71.8 at SS |
-| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.2 ps at SS, +27.9 at TT, +9.7 at FF | +42.0 ps at SS, +27.8 at TT, +9.9 at FF |
-| accumulator loop, reported on its own |  | setup +220.2 / +430.5 / +541.0 ps, hold +61.4 / +40.8 / +26.8 ps at SS / TT / FF | setup +226.0 / +435.0 / +544.8 ps, hold +62.5 / +41.5 / +27.3 ps at SS / TT / FF |
-| lane products |  | setup +301.0 / +515.2 / +624.5 ps, hold +76.5 / +49.6 / +29.9 ps at SS / TT / FF | setup +292.8 / +510.6 / +621.7 ps, hold +76.9 / +49.8 / +29.9 ps at SS / TT / FF |
-| lane fan-in |  | setup +198.2 / +419.8 / +540.7 ps, hold +53.6 / +34.8 / +16.9 ps at SS / TT / FF | setup +198.8 / +420.1 / +540.7 ps, hold +53.4 / +34.6 / +16.8 ps at SS / TT / FF |
-| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 273.7 ps at SS, 188.0 ps at FF | 272.7 ps at SS, 187.1 ps at FF |
-| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.4 ps at SS, 53.5 ps at FF | 63.3 ps at SS, 53.5 ps at FF |
-| SLVT share | at most 25% of cells | 11.6% | 11.6% |
-| static IR drop per rail at SS | at most 3% | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories | 1.44% (9.0 mV) at 63.4 mW, of which 38.9 mW memories |
-| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | 3,283 cycles (margin 139) |
-| lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) |
-| outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 |
-| utilization | start at 54% | 53.6% at floorplan; 57.9% routed | 53.6% at floorplan; 57.9% routed |
-| hold buffers (scan order) |  | 8,687 at the clock tree stage; the routed count was not taken | 8,687 at the clock tree stage (`release-a`, whose clock tree `release-b` keeps); 8,856 cells, 645.6 um2 routed |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes |
-| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692; shift simulation passes | 16 chains of 617 to 692; shift simulation passes |
-| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 |
+| target | specification | `release-f` (release 1.0) |
+|---|---|---|
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +41.5 ps at SS, +159.6 at TT, +216.0 at FF; shift +69.9 at SS, +279.3 at TT, +395.3 at FF |
+| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.2 ps at SS, +27.9 at TT, +9.7 at FF, in both modes |
+| accumulator loop, reported on its own |  | setup +220.2 / +430.5 / +541.0 ps, hold +61.4 / +40.8 / +26.8 ps at SS / TT / FF |
+| lane products |  | setup +301.0 / +515.2 / +624.5 ps, hold +76.5 / +49.6 / +29.9 ps at SS / TT / FF |
+| lane fan-in |  | setup +198.2 / +419.8 / +540.7 ps, hold +53.6 / +34.8 / +16.9 ps at SS / TT / FF |
+| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 273.7 ps at SS, 188.0 ps at FF |
+| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.4 ps at SS, 53.5 ps at FF |
+| SLVT share | at most 25% of cells | 11.6% |
+| static IR drop per rail at SS | at most 3% | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories |
+| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) |
+| lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) |
+| outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 |
+| utilization | start at 54% | 53.6% at floorplan; 57.9% routed (90,126 placed cells, 12,729.5 um2) |
+| hold buffers (scan order) |  | 8,687 at the clock tree stage; 8,856 hold buffer cells of 645.6 um2 in the ECO database |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass |
+| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes |
+| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692 (9,948 flops); shift simulation passes |
+| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 |
+
+The figures equal those of run `release-d`, signed off before on the same databases.
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.0 (commit 3c1d30a): a fresh clone's unattended `make signoff`, alone on the
+  machine, with SIGNOFF PASS, `rebuilt` included, and every own check; then `signoff run
+  --release` with SIGNOFF PASS (`release-f`).
 - Specification with the plan's floorplan and clocking, interface notes, integration
   notes and the review table (`doc/`).
 - Bit-exact reference model with its tests, full-size RTL of every unit with LANES set to
@@ -82,37 +74,36 @@ Closed:
   55 ps skew trim window, clock-gate enables buffered as trees, scan port buffers built
   the right way round, and an ECO stage that reroutes the clock nets whose vias stand too
   close to a clock gate's own V1 cut (`rebuild-l3b`, `rebuild-l3c`).
-- Two unattended `make signoff` runs from fresh clones ended by themselves
-  (`rebuild-l3b` in 1 h 55 min, `rebuild-l3c` in 5 h 7 min on a slower machine), with every check passing but
-  those named in their records.
-- Detailed routing starts from a canonical global-route database (`make canonical`,
-  since commit 942a60d): two clean clones gave equal stage databases and equal canonical
-  databases (`release-d`, `r2`), and from the canonical database the router routed to 0
-  violations; its round-trip check has been seen failing, on lost properties, reversed
-  guides, an extra LEF and the memories' clock pin type (`canonical-a`, `canonical-b`).
-- An unattended `make signoff` from a fresh clone, alone, ends by itself on this machine
-  in 2 h 8 min at a peak of 30.4 GB (`release-e`: `make final` 75 min, ECO stage 24 min,
-  views 3 min, sign-off run 17 min, own checks 9 min), with every check passing but
-  `rebuilt` (above).
+- Repeatable routing: `make route` and `make final` first put the global-route database
+  in canonical form (`make canonical`), written as DEF with its guides and read into a new
+  database in a session of its own, with a check that nothing was lost (`canonical-b`).
+  Three fresh clones (`release-d`, `release-e`, `release-f`) gave equal canonical, routed,
+  final and ECO databases, and the round-trip check has been seen failing on lost
+  properties, reversed guides, an extra LEF and the memories' clock pin type
+  (`canonical-a`, `canonical-b`).
 - The hand-off views (`make views`: GDS, LEF, Liberty for `func` and `shift` at SS, TT
-  and FF, netlist, SPEF, and one self-contained SDC for each mode), their checks, the
-  integration notes, and the sign-off configuration's comparison of the committed views
-  with the built ones (`[[rebuilt]]`).
+  and FF, each corner written in a session of its own, netlist, SPEF, and one
+  self-contained SDC for each mode), their checks, the integration notes, and the
+  sign-off configuration's comparison of the committed views with the built ones
+  (`[[rebuilt]]`). The timing models list each pin's arcs in order of their text, since
+  the model writer's order varied between runs (`release-e`).
 - The accumulator loop, lane products and lane fan-in are reported at SS, TT and FF.
-- The review of the floorplan, clock tree and scan changes (`doc/design_review.rst`).
+- The review of the floorplan, clock tree and scan changes (Crimper-BPP design review).
 
 Open:
 
-- Release 1.0. No fresh clone of a commit with the ordered models (7eb1fa1 or later) has
-  run `make signoff`; `release-e` showed every database from the canonical global-route
-  one on equal to `release-d`'s and every view equal but for the arc order that is now
-  fixed, so such a run should pass `rebuilt`, but that is not shown until it is run.
-  `signoff run --release` ran only on `release-e`, where `rebuilt` failed.
+- Detailed routing peaks at 28.5 GB at 8 threads and the ECO stage's reroute, which
+  routes the whole die again, at 29.6 GB (`release-f`), so `make signoff` needs the
+  machine to itself. The router's log puts the growth in the workers of its first
+  iteration (3.8 GB after track assignment, 25.2 GB at the iteration's end), not in the
+  design, guides or pin access. It has not been brought down.
 - Why the placement databases of two runs differ in bytes (`canonical-a`, `release-b`,
-  `release-e`), and in some pairs not (`release-d` and `r2`), was not found; the
-  canonical database hides such differences from the router but does not explain them.
-- The ECO stage's retry for pins without access (a1d6143) has run once, outside `make signoff`
-  (`release-a-eco`), not inside `make signoff`; the ECO stages of `release-b`, `release-d` and `release-e` met no such pin.
+  `release-e`, `release-f`), and in some pairs not (`release-d` and `r2`), was not found;
+  the canonical database hides such differences from the router but does not explain
+  them.
+- The ECO stage's retry for pins without access (a1d6143) has run once, outside `make
+  signoff` (`release-a-eco`); the ECO stages of `release-b`, `release-d`, `release-e` and
+  `release-f` met no such pin.
 - The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
   the ECO stage covers the whole die for that one rule only.
 - The memory row stays packed from the west edge with the reference memory fourth of
@@ -123,13 +114,17 @@ Open:
   core chains (617 to 618), so it sets the shift length.
 - Mutants: with the default seed one survivor lies outside what the specification
   defines (`rpt_data` while `rpt_valid` is low) and one is equivalent; with `--seed 2`
-  one survivor is equivalent (`runs/mutants-l3.rst`).
-- Detailed routing peaks at 28.4 GB at 8 threads and the ECO stage's reroute, which
-  routes the whole die again, at 30.5 GB (`release-d`); `make signoff` needs the machine
-  to itself. The router's log puts the growth in the workers of its first iteration
-  (3.5 GB after track assignment, 25.3 GB at the iteration's end), not in the design,
-  guides or pin access; whether the allocator holds it after the workers end was not
-  tested, and it has not been brought down.
+  one survivor is equivalent (run record `mutants-l3`).
+
+## Hand-off views
+
+The LEF, the six Liberty models and the two hand-off SDCs in `views/` are generated by
+`make views` (scripts in `flow/views/`) from run `release-d` and copied by `make
+views-commit`; `release-f` built the same nine files (`rebuilt`). The GDS, the netlist
+and the SPEF are built by `make views` and not committed; those of release 1.0 come from
+run `release-f` at commit 3c1d30a. The kit has one RC deck, so the SS, TT and FF SPEFs
+are the same file. The Crimper-BPP integration notes in `doc/` are what a chip team reads
+first.
 
 ## Using the repository
 
