@@ -360,6 +360,19 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock; no V1 corner
      - 12,730 (57.9%)
      - `release-f`_
+   * - drt-memory
+     - 3c1d30a
+     - detailed routing alone, from release-e's canonical global-route database, under
+       jemalloc: routed database equal to release-f's, peak 25.6 GB against 28.5 GB,
+       2,599 s against 2,185 s, not adopted; a trial with two glibc arenas was stopped
+       in pin access
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `drt-memory`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -386,6 +399,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _release-d: release-d.rst
 .. _release-e: release-e.rst
 .. _release-f: release-f.rst
+.. _drt-memory: drt-memory.rst
 
 RTL freeze
 ----------

@@ -1,0 +1,75 @@
+drt-memory: where the detailed router's 28 GB goes
+==================================================
+
+Detailed routing of the block takes about 28.5 GB at 8 threads (release-d, release-e,
+release-f), and the ECO stage's reroute 29.6 GB, so ``make signoff`` needs the machine
+to itself. The router's log of release-f shows 3.8 GB after track assignment and
+9.1, 16.3 and 20.4 GB at 10, 20 and 30% of the first iteration, 25.2 GB at its end,
+and then 25 to 28.5 GB through the later iterations, whose workers are few. The
+question was whether that is memory in use or memory that glibc's allocator keeps
+after the workers free it.
+
+Runs
+----
+
+Both trials routed release-e's canonical global-route database (equal in bytes to
+release-f's) with the flow's ``5_2_route`` step of commit 3c1d30a at 8 threads, in a
+clone of their own, after release-f's ``make signoff`` had ended. Its ``--record`` run
+(six jobs) shared the machine with the first trial and the first five minutes of the
+second.
+
+* ``MALLOC_ARENA_MAX=2`` (glibc with two arenas): pin access, which takes 4 min 27 s
+  in release-f, had done 10,000 of its 54,957 instance groups after 20 minutes, with
+  about 13% of the machine's time in the kernel, which points to eight threads contending
+  for two arenas. The trial was stopped there.
+* ``LD_PRELOAD`` of the system's jemalloc 5.3 (``libjemalloc2``), from 03:52 UTC with
+  nothing beside it after 03:57: the routed database is equal in bytes to release-e's and
+  release-f's (``5_2_route`` d8b7a8b3737eb19bf21f), with the same violation count after
+  every iteration (20,880, 2,402, 1,695, 22, 2, 2, 0). The step took 2,599 s against
+  2,185 s, and the router's own peak was 25.6 GB against 28.5 GB.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - allocator
+     - first iteration
+     - memory at 10 / 20 / 30 / 50% of it (GB)
+     - after it (GB)
+     - peak (GB)
+     - detailed routing (s)
+   * - glibc (release-f)
+     - 10 min 14 s
+     - 9.1 / 16.3 / 20.4 / 22.0
+     - 25.2
+     - 28.5
+     - 2,185
+   * - jemalloc
+     - 13 min 18 s
+     - 8.6 / 15.7 / 6.2 / 20.9
+     - 4.3
+     - 25.6
+     - 2,599
+
+What it shows
+-------------
+
+Under jemalloc the resident memory falls back to 6.2 GB between the 20% and the 30%
+mark of the first iteration, and to 4.3 GB after it, but climbs to 16 to 25 GB within
+the stretches between. So the peak is memory in use by the routing workers that are
+alive together, and the 25 GB that the glibc runs hold after the first iteration is
+memory freed by the workers and kept by the allocator. The allocator changes what is
+held between stretches, but the peak falls by only about a tenth, at a fifth more time. Under jemalloc the marks from 10 to 100%
+of the first iteration read 8.6, 15.7, 6.2, 13.1, 20.9, 10.3, 18.6, 7.3, 16.0 and
+5.1 GB, so the workers' memory is given back several times within the iteration.
+
+The peak is therefore not brought down by the allocator, and a saving of 3 GB does not
+make room for a second router on the machine, so jemalloc is not adopted. What would
+bring it down is fewer workers alive together or smaller ones, which the flow cannot
+set.
+
+The worker scheme was read from the log only; the router's source is not on this
+machine, and the number of workers alive together was not varied, since the flow sets no
+option for it. The flow keeps glibc's allocator.

@@ -94,9 +94,11 @@ Open:
 
 - Detailed routing peaks at 28.5 GB at 8 threads and the ECO stage's reroute, which
   routes the whole die again, at 29.6 GB (`release-f`), so `make signoff` needs the
-  machine to itself. The router's log puts the growth in the workers of its first
-  iteration (3.8 GB after track assignment, 25.2 GB at the iteration's end), not in the
-  design, guides or pin access. It has not been brought down.
+  machine to itself. The peak is memory in use by the routing workers of the first
+  iterations: under jemalloc the router gave the same routed database and gave memory
+  back between stretches of workers, but still peaked at 25.6 GB, at a fifth more time
+  (run record `drt-memory`). The 25 GB held after the first iteration under glibc is
+  freed memory that the allocator keeps. The peak has not been brought down.
 - Why the placement databases of two runs differ in bytes (`canonical-a`, `release-b`,
   `release-e`, `release-f`), and in some pairs not (`release-d` and `r2`), was not found;
   the canonical database hides such differences from the router but does not explain
