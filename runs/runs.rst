@@ -373,6 +373,18 @@ without macros. A run that decided something has a record beside this file.
      - 0 (router)
      -
      - `drt-memory`_
+   * - p1
+     - 3c1d30a
+     - global placement again from release-f's database before it: placement, order
+       and identifiers equal to release-d's and release-f's, 54 to 139 bytes of internal
+       identifiers differ
+     -
+     -
+     -
+     -
+     -
+     -
+     - `place-bytes`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -400,6 +412,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _release-e: release-e.rst
 .. _release-f: release-f.rst
 .. _drt-memory: drt-memory.rst
+.. _place-bytes: place-bytes.rst
 
 RTL freeze
 ----------

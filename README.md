@@ -99,10 +99,10 @@ Open:
   back between stretches of workers, but still peaked at 25.6 GB, at a fifth more time
   (run record `drt-memory`). The 25 GB held after the first iteration under glibc is
   freed memory that the allocator keeps. The peak has not been brought down.
-- Why the placement databases of two runs differ in bytes (`canonical-a`, `release-b`,
-  `release-e`, `release-f`), and in some pairs not (`release-d` and `r2`), was not found;
-  the canonical database hides such differences from the router but does not explain
-  them.
+- Why the placement databases of two runs differ in bytes in some pairs and not in
+  others was not found. They hold the same placement, order and identifiers, and equal
+  DEF; the differing bytes are internal object identifiers (run record `place-bytes`).
+  The canonical global-route database removes the difference before the router.
 - The ECO stage's retry for pins without access (a1d6143) has run once, outside `make
   signoff` (`release-a-eco`); the ECO stages of `release-b`, `release-d`, `release-e` and
   `release-f` met no such pin.
