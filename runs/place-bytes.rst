@@ -26,8 +26,10 @@ instances at the same locations with the same masters, the same 79,928 nets, equ
 instance and net order and identifiers, equal terminal order and identifiers on every
 net, and equal block properties. Their DEF files are equal in bytes. release-d's and
 release-f's databases differ in 138 bytes, p1's in 54 and 139 bytes from those two; the
-differing bytes read as object identifiers near 380,000 inside the tables' internal
-records, where terminals are numbered, not as coordinates.
+differing bytes read as 32-bit values such as 380,946 and 381,334, above the largest
+instance and net identifiers (86,974 and 83,722) and within those of the instance
+terminals (460,685 terminals, identifiers up to 473,109, so 12,424 slots are free). They
+are terminal identifiers in the tables' internal records, not coordinates.
 
 So the runs differ in the databases' internal bookkeeping, not in the placement.
 That the clone's path length decides it is ruled out, since p1 differs from release-d.
