@@ -658,7 +658,7 @@ the lane count, by 2,286 cells a lane between the two runs, and the solver is ab
 cells because its multiplier, divider and wide adders are also mapped for speed. The run
 record of ``synth-l4`` has the diagnosis.
 
-The limits set ``cells`` to 106,000, twice the plan's estimate, and sign-off's size check
+The limits set ``cells`` to 106,000, twice the first estimate, and sign-off's size check
 accepts a synthesized netlist of up to 1.5 times that, 159,000 cells. The three-lane
 netlist is 79% of the limit and 53% of that ceiling.
 

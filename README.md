@@ -62,7 +62,7 @@ Closed:
 - Release 1.0 (commit 3c1d30a): a fresh clone's unattended `make signoff`, alone on the
   machine, with SIGNOFF PASS, `rebuilt` included, and every own check; then `signoff run
   --release` with SIGNOFF PASS (`release-f`).
-- Specification with the plan's floorplan and clocking, interface notes, integration
+- Specification with the floorplan and clocking, interface notes, integration
   notes and the review table (`doc/`).
 - Bit-exact reference model with its tests, full-size RTL of every unit with LANES set to
   3 from the first synthesis, and RTL freeze.
