@@ -70,6 +70,56 @@ make room for a second router on the machine, so jemalloc is not adopted. What w
 bring it down is fewer workers alive together or smaller ones, which the flow cannot
 set.
 
-The worker scheme was read from the log only; the router's source is not on this
-machine, and the number of workers alive together was not varied, since the flow sets no
-option for it. The flow keeps glibc's allocator.
+The flow keeps glibc's allocator.
+
+Thread count (trial ``drt-t4``)
+-------------------------------
+
+The same database was routed again with the same step of commit 3c1d30a at 4 threads in
+place of 8, through the first two iterations (``DETAILED_ROUTE_END_ITERATION=1``), alone on
+the machine, from 05:38 to 06:37 UTC on 2026-12-23 (script kept outside the repository,
+like the two above). Both iterations ended with the same violation counts as at 8 threads
+(20,880 and 2,402), and the counts at every tenth of each iteration were equal too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - threads
+     - memory at 10 / 20 / 30 / 50 / 80% of the first iteration (GB)
+     - peak after the first / second iteration (GB)
+     - first / second iteration (min:s)
+   * - 8 (release-f)
+     - 9.1 / 16.3 / 20.4 / 22.0 / 25.2
+     - 26.8 / 28.5
+     - 10:14 / 10:56
+   * - 4 (drt-t4)
+     - 8.4 / 15.6 / 19.8 / 21.3 / 24.4
+     - 25.8 / 27.2
+     - 23:18 / 24:55
+
+GNU ``time`` read a peak of 27.9 GB for the 4-thread step. Halving the threads took 4 to 5%
+off the peak and more than doubled the time, so the memory is not held by the threads.
+
+Where the memory goes
+---------------------
+
+The router's progress lines give the violation count after each tenth of an iteration.
+In the first iteration of every run above it reads 0, 0, 3,251, 3,251, 3,251, 6,677,
+6,677, 9,450, 9,450 and 12,766: it steps four times, near a quarter, three fifths, four
+fifths and the end of the iteration, and stays still between. Under jemalloc, the resident
+memory falls at exactly those four marks (to 6.2, 10.3, 7.3 and 5.1 GB) and climbs between
+them. So the router works through the die in four batches, a batch's workers keep their
+memory until the whole batch has been routed, and their results and violations are
+merged only then. The peak is therefore the memory of a quarter of the die's workers at
+once, 16 to 21 GB above the 3.8 GB of the design and its pin access, and it follows the
+area routed (327 x 273 global-routing cells here), not the thread count. The ECO stage's
+reroute runs its first iteration over the whole die in the same four steps (release-f's
+ECO log: 8, 16, 21 and 27 violations at 30, 60, 80 and 100%), and its memory climbs faster
+(12.7 and 22.2 GB at 10 and 20%), since its workers start from a routed die.
+
+This was read from the router's logs only; its source is not on this machine. The batch
+split and the workers' size are not options of ``detailed_route`` or of the flow, and the
+die's area is set by the specification's utilization and aspect ratio. No setting of the
+flow that was found brings the peak down: the allocator takes off a tenth at a fifth more
+time, and the thread count a twentieth at twice the time. The flow keeps 8 threads and
+glibc, and ``make signoff`` keeps needing about 32 GB free.

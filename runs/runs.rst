@@ -373,6 +373,18 @@ without macros. A run that decided something has a record beside this file.
      - 0 (router)
      -
      - `drt-memory`_
+   * - drt-t4
+     - 3c1d30a
+     - detailed routing of the same database at 4 threads, two iterations: equal
+       violation counts, peak 27.2 GB against 28.5 GB at 8 threads, each iteration
+       more than twice as long; the router's four batches a die set the peak
+     -
+     -
+     -
+     -
+     - 2,402 (router, after two iterations)
+     -
+     - `drt-memory`_
    * - p1
      - 3c1d30a
      - global placement again from release-f's database before it: placement, order

@@ -21,9 +21,9 @@ built (`rebuilt`), and every own check passing. `signoff run --release` then pas
 the same database, and a `--record` run wrote `runs/signoff.csv` again, unchanged (run
 record `release-f`). Its canonical global-route, routed, final and ECO databases are
 equal in bytes to those of runs `release-d` and `release-e`. The commits after 3c1d30a
-change only documents, run records, the layout picture and a comment in the flow
-configuration. RTL freeze is at
-commit bfcf8be, with 11,668 um2 of standard cells at scan size.
+change only documents, run records, the layout picture, and comments in the flow
+configuration and the pin placement script. RTL freeze is at commit bfcf8be, with 11,668
+um2 of standard cells at scan size.
 
 ## Targets and results
 
@@ -94,11 +94,13 @@ Open:
 
 - Detailed routing peaks at 28.5 GB at 8 threads and the ECO stage's reroute, which
   routes the whole die again, at 29.6 GB (`release-f`), so `make signoff` needs the
-  machine to itself. The peak is memory in use by the routing workers of the first
-  iterations: under jemalloc the router gave the same routed database and gave memory
-  back between stretches of workers, but still peaked at 25.6 GB, at a fifth more time
-  (run record `drt-memory`). The 25 GB held after the first iteration under glibc is
-  freed memory that the allocator keeps. The peak has not been brought down.
+  machine to itself. The cause is found in the router's logs: it routes the die in four
+  batches and a batch's workers keep their memory until the batch ends, so the peak is a
+  quarter of the die's workers at once and follows the die's area. At 4 threads the
+  peak was 27.2 GB in place of 28.5, at more than twice the time (`drt-t4`); under
+  jemalloc it was 25.6 GB, at a fifth more time. The batch and worker sizes are not
+  options of the router or the flow, so the peak has not been brought down (run record
+  `drt-memory`).
 - Why the placement databases of two runs differ in bytes in some pairs and not in
   others was not found. They hold the same placement, order and identifiers, and equal
   DEF; the differing bytes are internal object identifiers (run record `place-bytes`).
