@@ -111,8 +111,9 @@ memory falls at exactly those four marks (to 6.2, 10.3, 7.3 and 5.1 GB) and clim
 them. So the router works through the die in four batches, a batch's workers keep their
 memory until the whole batch has been routed, and their results and violations are
 merged only then. The peak is therefore the memory of a quarter of the die's workers at
-once, 16 to 21 GB above the 3.8 GB of the design and its pin access, and it follows the
-area routed (327 x 273 global-routing cells here), not the thread count. The ECO stage's
+once, 16 to 21 GB above the 3.8 GB of the design and its pin access, on a die of 327 x
+273 global-routing cells; the thread count does not set it. Whether the router caps a
+batch's size on a larger die cannot be read from these logs. The ECO stage's
 reroute runs its first iteration over the whole die in the same four steps (release-f's
 ECO log: 8, 16, 21 and 27 violations at 30, 60, 80 and 100%), and its memory climbs faster
 (12.7 and 22.2 GB at 10 and 20%), since its workers start from a routed die.

@@ -96,7 +96,7 @@ Open:
   routes the whole die again, at 29.6 GB (`release-f`), so `make signoff` needs the
   machine to itself. The cause is found in the router's logs: it routes the die in four
   batches and a batch's workers keep their memory until the batch ends, so the peak is a
-  quarter of the die's workers at once and follows the die's area. At 4 threads the
+  quarter of the die's workers at once, whatever the thread count. At 4 threads the
   peak was 27.2 GB in place of 28.5, at more than twice the time (`drt-t4`); under
   jemalloc it was 25.6 GB, at a fifth more time. The batch and worker sizes are not
   options of the router or the flow, so the peak has not been brought down (run record
