@@ -335,6 +335,11 @@ Estimates and what was not run
   database, to give both delays to every port other than the clocks, resets and scan
   controls, to leave no endpoint unconstrained, and to state the mean SS arrival that the
   database gives. Port slack with them was not compared with sign-off's.
+* Hold inside the block was timed with the block alone, driven by the constraints'
+  driving cell and loads. Its worst hold slack is +9.7 ps at FF in run release-f. Flat
+  timing of the chip, with the top's clock drivers and the block's netlist and SPEF read
+  in place, was not run, so the chip team should time the block's internal hold there
+  too and keep that margin in mind.
 * ``fab_clk`` insertion delay and skew have no cap and are given only as the mean arrival
   above.
 
