@@ -53,9 +53,21 @@ test ci: generated model-test bench-lanes4 xcheck signoff-ci mutants early
 # build/signoff_times.txt.
 TIMED = /usr/bin/time -a -o build/signoff_times.txt -f "%C: %e s, peak %M kB"
 
+# Detailed routing and the ECO stage's reroute peak at about 30 GB (run record
+# drt-memory), so the target stops at once, rather than an hour later in the
+# router, when less memory than this is available.
+SIGNOFF_MIN_FREE_GB ?= 32
+
 signoff:
 	@failed=""; mkdir -p build; rm -f build/signoff_times.txt; \
 	test -x /usr/bin/time || { echo "FAIL make signoff: /usr/bin/time not found"; exit 1; }; \
+	free_kb=$$(awk '/^MemAvailable:/ { print $$2 }' /proc/meminfo); \
+	[[ "$$free_kb" =~ ^[0-9]+$$ ]] || { echo "FAIL make signoff: no MemAvailable in /proc/meminfo"; exit 1; }; \
+	if [ $$free_kb -lt $$(( $(SIGNOFF_MIN_FREE_GB) * 1048576 )) ]; then \
+	  echo "FAIL make signoff: $$(( free_kb / 1048576 )) GB of memory available, detailed routing needs $(SIGNOFF_MIN_FREE_GB) (SIGNOFF_MIN_FREE_GB)"; \
+	  exit 1; \
+	fi; \
+	echo "make signoff: $$(( free_kb / 1048576 )) GB of memory available"; \
 	$(MAKE) flow-clean && $(TIMED) $(MAKE) final && $(TIMED) $(MAKE) eco-fix || failed="$$failed final"; \
 	$(TIMED) $(MAKE) views || failed="$$failed views"; \
 	$(TIMED) signoff run $(CONFIG) -j 8 --out build/signoff/full || failed="$$failed signoff"; \

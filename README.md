@@ -21,8 +21,9 @@ built (`rebuilt`), and every own check passing. `signoff run --release` then pas
 the same database, and a `--record` run wrote `runs/signoff.csv` again, unchanged (run
 record `release-f`). Its canonical global-route, routed, final and ECO databases are
 equal in bytes to those of runs `release-d` and `release-e`. The commits after 3c1d30a
-change only documents, run records, the layout picture, and comments in the flow
-configuration and the pin placement script. RTL freeze is at commit bfcf8be, with 11,668
+change only documents, run records, the layout picture, comments in the flow
+configuration and the pin placement script, and a check of the available memory at the
+start of `make signoff`. RTL freeze is at commit bfcf8be, with 11,668
 um2 of standard cells at scan size.
 
 ## Targets and results
@@ -149,7 +150,9 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scri
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13,
 Python 3.11 with pytest, `tclsh` 8.6, `bc`, and GNU `time` (`/usr/bin/time`), with which `make signoff`
 logs each part's run time and peak memory to `build/signoff_times.txt`. `make signoff`
-needs about 32 GB of free memory for detailed routing and the ECO stage's reroute, so it runs with nothing beside it. `.ci/run` installs pytest and the Debian packages it
+needs about 32 GB of free memory for detailed routing and the ECO stage's reroute, so it
+runs with nothing beside it; it stops at once with FAIL when less than
+`SIGNOFF_MIN_FREE_GB` (32) GB is available. `.ci/run` installs pytest and the Debian packages it
 uses; the EDA tools come with the machine.
 
 The block is flat, so flat timing across a hierarchy does not apply.
