@@ -69,10 +69,8 @@ set east [concat [bus rpt_data 64] rpt_valid rpt_last rpt_ready]
 place_group $east east {M4 M6} [expr { $die_y0 + $die_height / 2.0 }]
 
 # NORTH: FABRIC
-# The pins are centred at three quarters of the die's width. In the layout
-# picture of run release-f the placer put the packet unit and both FIFOs along
-# the north edge from about a third to three quarters of the width, so the pins
-# stand above their east end.
+# Centred at three quarters of the width, above the east end of the packet unit
+# and both FIFOs, which the placer puts along the north edge.
 set north [concat [bus fab_in_data 32] fab_in_valid fab_in_last fab_in_ready \
   fab_clk fab_rst_n \
   fab_out_ready fab_out_valid fab_out_last [bus fab_out_data 32]]
