@@ -1,7 +1,7 @@
 Crimper-BPP design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, in two
+The specification was reviewed before design work by reading it against the requirements, in two
 rounds. Each row gives the failing case that the review showed, its severity, the fix now
 in the specification (or the reason for none), and the test or run that covers it. Bench
 runs are named by their plusarg (``test=...``); model tests are in ``tests/test_model.py``.
@@ -291,7 +291,7 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
    * - C5
      - The insertion delay margin rests on estimated clock wires on M5.
      - minor
-     - None in the plan: the routed insertion and skew are measured at SS and FF.
+     - None in the specification: the routed insertion and skew are measured at SS and FF.
      - the own check ``clock_report`` (273.7 and 63.4 ps at SS in run ``release-f``)
    * - C6
      - It is unclear whether sign-off adds the 1.5 mW per memory on top of the memory's

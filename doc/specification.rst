@@ -598,7 +598,7 @@ LANES was set. Both runs below synthesized the full RTL against the SS libraries
    :header-rows: 1
 
    * - unit
-     - plan estimate
+     - first estimate
      - ``synth-l4``, four lanes
      - ``synth-l3``, three lanes
    * - lanes

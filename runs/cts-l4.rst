@@ -19,5 +19,5 @@ Diagnosis
 * The worst paths were the crossings' 0.8 ns bounds and the free ``scan_en`` paths, both
   moved by the unbalanced latencies.
 
-The next clock tree is built on the three-lane design (section Clock tree of the
-specification has the plan).
+The next clock tree is built on the three-lane design (the specification, section Clock
+tree).

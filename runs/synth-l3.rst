@@ -27,5 +27,5 @@ placement checks.
    * - run time, 6 threads
      - 11 min 39 s
 
-The placed design is within the plan's 5% of the period at SS with scan flops, clock gates,
-OCV and uncertainty in, so no RTL change was needed for placement timing.
+The placed design meets setup at SS (+21.6 ps) with scan flops, clock gates, OCV and
+uncertainty in, so no RTL change was needed for placement timing.

@@ -12,7 +12,7 @@ that LANES could be set.
      - copies
      - cells
      - flops
-     - estimate in the plan
+     - first estimate
    * - lane
      - 4
      - 63,181
@@ -72,7 +72,7 @@ Diagnosis
 Decision
 --------
 
-The plan sets LANES to the value whose total comes nearest 53,000: three lanes (83,852)
+The specification sets LANES to the value whose total comes nearest 53,000: three lanes (83,852)
 against four (102,044). LANES is 3 from commit bfcf8be. The corrected estimates are in the
 specification, section Size. Both counts stay below the sign-off size ceiling of 159,000
 synthesized cells (1.5 times the limit of 106,000).
