@@ -100,6 +100,29 @@ like the two above). Both iterations ended with the same violation counts as at 
 GNU ``time`` read a peak of 27.9 GB for the 4-thread step. Halving the threads took 4 to 5%
 off the peak and more than doubled the time, so the memory is not held by the threads.
 
+A third trial (``drt-t14``) routed the same database to the end at 14 threads, alone, from
+07:21 to 07:46 UTC. The routed database is equal in bytes to release-e's and release-f's
+(``5_2_route`` d8b7a8b3737eb19bf21f), with the same violation count after every
+iteration, so the router's result does not depend on its thread count here. The router
+took 20 min 8 s against 30 min 52 s at 8 threads (the whole step 1,499 s against 2,185 s),
+and its peak rose to 30.1 GB against 28.5 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - threads
+     - detailed routing (min:s)
+     - peak (GB)
+   * - 4 (drt-t4, first two iterations only)
+     - 48:15
+     - 27.2
+   * - 8 (release-f)
+     - 30:52
+     - 28.5
+   * - 14 (drt-t14)
+     - 20:08
+     - 30.1
+
 Where the memory goes
 ---------------------
 
@@ -123,4 +146,7 @@ split and the workers' size are not options of ``detailed_route`` or of the flow
 die's area is set by the specification's utilization and aspect ratio. No setting of the
 flow that was found brings the peak down: the allocator takes off a tenth at a fifth more
 time, and the thread count a twentieth at twice the time. The flow keeps 8 threads and
-glibc, and ``make signoff`` keeps needing about 32 GB free.
+glibc, and ``make signoff`` keeps needing about 32 GB free. Routing at 14 threads would
+save about 11 minutes a route for 1.6 GB more memory. It is not adopted, because memory,
+not time, is what keeps ``make signoff`` from sharing the machine, and because the other
+steps of the flow were not shown to repeat at another thread count.

@@ -385,6 +385,18 @@ without macros. A run that decided something has a record beside this file.
      - 2,402 (router, after two iterations)
      -
      - `drt-memory`_
+   * - drt-t14
+     - 3c1d30a
+     - detailed routing of the same database at 14 threads: routed database equal to
+       release-f's, 20 min 8 s against 30 min 52 s, peak 30.1 GB against 28.5 GB; not
+       adopted
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `drt-memory`_
    * - p1
      - 3c1d30a
      - global placement again from release-f's database before it: placement, order

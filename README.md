@@ -98,8 +98,9 @@ Open:
   machine to itself. The cause is found in the router's logs: it routes the die in four
   batches and a batch's workers keep their memory until the batch ends, so the peak is a
   quarter of the die's workers at once, whatever the thread count. At 4 threads the
-  peak was 27.2 GB in place of 28.5, at more than twice the time (`drt-t4`); under
-  jemalloc it was 25.6 GB, at a fifth more time. The batch and worker sizes are not
+  peak was 27.2 GB in place of 28.5, at more than twice the time (`drt-t4`), and at 14
+  threads 30.1 GB, with a routed database equal to release-f's in two thirds of the
+  time (`drt-t14`); under jemalloc it was 25.6 GB, at a fifth more time. The batch and worker sizes are not
   options of the router or the flow, so the peak has not been brought down (run record
   `drt-memory`).
 - Why the placement databases of two runs differ in bytes in some pairs and not in
