@@ -77,8 +77,15 @@ Thread count (trial ``drt-t4``)
 
 The same database was routed again with the same step of commit 3c1d30a at 4 threads in
 place of 8, through the first two iterations (``DETAILED_ROUTE_END_ITERATION=1``), alone on
-the machine, from 05:38 to 06:37 UTC on 2026-12-23 (script kept outside the repository,
-like the two above). Both iterations ended with the same violation counts as at 8 threads
+the machine, from 05:38 to 06:37 UTC on 2026-12-23. Each trial was a clone of commit
+3c1d30a with release-e's ``build/flow`` results, logs, reports and objects copied in,
+``5_2_route.odb`` and everything after it removed, and the flow's own step run as::
+
+    make -C build/flow -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk \
+      WORK_HOME=$PWD/build/flow NUM_CORES=4 DETAILED_ROUTE_END_ITERATION=1 \
+      DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' do-5_2_route
+
+Both iterations ended with the same violation counts as at 8 threads
 (20,880 and 2,402), and the counts at every tenth of each iteration were equal too.
 
 .. list-table::
