@@ -107,8 +107,9 @@ Both iterations ended with the same violation counts as at 8 threads
 GNU ``time`` read a peak of 27.9 GB for the 4-thread step. Halving the threads took 4 to 5%
 off the peak and more than doubled the time, so the memory is not held by the threads.
 
-A third trial (``drt-t14``) routed the same database to the end at 14 threads, alone, from
-07:21 to 07:46 UTC. The routed database is equal in bytes to release-e's and release-f's
+A third trial (``drt-t14``) routed the same database to the end at 14 threads
+(``NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=64``, the flow's own last iteration), alone,
+from 07:21 to 07:46 UTC. The routed database is equal in bytes to release-e's and release-f's
 (``5_2_route`` d8b7a8b3737eb19bf21f), with the same violation count after every
 iteration, so the router's result does not depend on its thread count here. The router
 took 20 min 8 s against 30 min 52 s at 8 threads (the whole step 1,499 s against 2,185 s),
