@@ -93,16 +93,15 @@ Closed:
 
 Open:
 
-- Detailed routing peaks at 28.5 GB at 8 threads and the ECO stage's reroute, which
-  routes the whole die again, at 29.6 GB (`release-f`), so `make signoff` needs the
-  machine to itself. The cause is found in the router's logs: it routes the die in four
-  batches and a batch's workers keep their memory until the batch ends, so the peak is a
-  quarter of the die's workers at once, whatever the thread count. At 4 threads the
-  peak was 27.2 GB in place of 28.5, at more than twice the time (`drt-t4`), and at 14
-  threads 30.1 GB, with a routed database equal to release-f's in two thirds of the
-  time (`drt-t14`); under jemalloc it was 25.6 GB, at a fifth more time. The batch and worker sizes are not
-  options of the router or the flow, so the peak has not been brought down (run record
-  `drt-memory`).
+- Detailed routing peaks at 28.5 GB at 8 threads, and the ECO stage's reroute of the
+  whole die at 29.6 GB (`release-f`), so `make signoff` needs the machine to itself. The
+  router's logs show the cause: it routes the die in four batches, and a batch's
+  workers keep their memory until the batch ends, so the peak is a quarter of the die's
+  workers at once. The thread count hardly changes it (27.2 GB at 4 threads, `drt-t4`;
+  30.1 GB at 14, with a routed database equal to release-f's in two thirds of the time,
+  `drt-t14`), nor does the allocator (25.6 GB under jemalloc). The batch and worker sizes
+  are not options of the router or the flow, so the peak has not been brought down (run
+  record `drt-memory`).
 - Why the placement databases of two runs differ in bytes in some pairs and not in
   others was not found. They hold the same placement, order and identifiers, and equal
   DEF; the differing bytes are internal object identifiers (run record `place-bytes`).
