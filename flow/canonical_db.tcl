@@ -24,7 +24,13 @@
 # of the placement blockages, the properties of the block (bus bit order, the
 # repair limits), of instances and of nets, and the global connection rules
 # (which the final stage's global_connect applies to the cells added later),
-# and the signal type of the masters' terminals where the flow changed it.
+# the signal type of the masters' terminals where the flow changed it, and
+# the block's routing layer range for signal and clock nets, which
+# set_routing_layers writes and which detailed_route's layer options now defer
+# to (without it the read database had signal layers M2 to Pad and no clock
+# layers; run record canonical-c).
+# The database's own access points, which DEF does not carry either, are not
+# restored: the detailed router computes its pin access again.
 # The round trip must lose nothing else: the DEF and the guides written again
 # from the new database must equal the first ones byte for byte, and the
 # attributes that DEF does not carry (proc private_state) and the libraries
@@ -71,6 +77,8 @@ proc private_state { block } {
     lappend lines "global_connect [[$rule getNet] getName] $region_name\
       [$rule getInstPattern] [$rule getPinPattern]"
   }
+  lappend lines "routing_layers signal [$block getMinRoutingLayer] [$block getMaxRoutingLayer]\
+    clock [$block getMinLayerForClock] [$block getMaxLayerForClock]"
   foreach object [concat [list $block] [$block getInsts] [$block getNets]] {
     foreach prop [property_values $object] {
       lappend lines "property [$object getName] $prop"
@@ -237,8 +245,11 @@ if { $step eq "write" } {
       }
     }
   }
+  set routing_layers [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
+    [$block getMinLayerForClock] [$block getMaxLayerForClock]]
   set saved [dict create \
     soft_boxes $soft_boxes \
+    routing_layers $routing_layers \
     terminal_types $terminal_types \
     block_properties [property_values $block] \
     properties $properties \
@@ -320,6 +331,11 @@ foreach blockage [$block getBlockages] {
     $blockage setSoft
   }
 }
+lassign [dict get $saved routing_layers] min_layer max_layer min_clock max_clock
+$block setMinRoutingLayer $min_layer
+$block setMaxRoutingLayer $max_layer
+$block setMinLayerForClock $min_clock
+$block setMaxLayerForClock $max_clock
 foreach rule [dict get $saved rules] {
   lassign $rule net_name region_name inst_pattern pin_pattern
   set net [$block findNet $net_name]
@@ -366,6 +382,7 @@ write_db $out_db
 puts "canonical_db: $in_db written as $out_db in DEF order;\
   [llength $soft_boxes] soft blockages, [llength [dict get $saved block_properties]] block\
   properties, [llength [dict get $saved properties]] instances and nets with properties and\
-  [llength [dict get $saved rules]] global connection rules restored; DEF, guides,\
+  [llength [dict get $saved rules]] global connection rules and the routing layers\
+  ([dict get $saved routing_layers]) restored; DEF, guides,\
   [llength [dict get $saved private_state]] other attributes and\
   [llength [dict get $saved library_state]] library lines equal after the round trip"
