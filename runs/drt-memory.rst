@@ -158,3 +158,86 @@ glibc, and ``make signoff`` keeps needing about 32 GB free. Routing at 14 thread
 save about 11 minutes a route for 1.6 GB more memory. It is not adopted, because memory,
 not time, is what keeps ``make signoff`` from sharing the machine, and because the other
 steps of the flow were not shown to repeat at another thread count.
+
+Track grids and layer range (trials ``drt-layers``, ``drt-tracks``, ``drt-grid``)
+-----------------------------------------------------------------------------------
+
+One more reading was that the workers' routing grids are large because the layers'
+tracks do not line up. In the database, the tracks of M1 and M3 and the vertical ones of
+M2 and M4 lie on a 36 nm grid from 9 nm; M4's horizontal tracks and M5's and M6's
+vertical ones on 48 nm from 12 nm; M6's horizontal tracks and M7's on 64 nm from 16 nm;
+M8, M9 and Pad on 80 nm from 116 nm; M2's horizontal tracks follow the rows, seven to
+270 nm. No two of these grids share a coordinate, so a grid that takes every layer's
+coordinates would have about 77 x 91 points per square micron and layer (64 x 79
+without M8, M9 and Pad), where the 36 nm grid alone has 28 x 28. Three trials on 2026-12-23 (08:46 to 09:18 UTC) tested that, each alone on the
+machine and stopped by hand once its figures were read. Each routed release-e's canonical
+global-route database with the ``5_2_route`` step of commit 3c1d30a at 8 threads, as in
+the trials above, after one ``openroad`` session had changed the database:
+
+* ``drt-layers``: the block's routing layer range set back to what global routing used
+  (signal M2 to M7, clock M4 to M7; the canonical database had lost it, run record
+  canonical-c). The database so made equals in bytes the one that the corrected
+  ``canonical_db.tcl`` of commit 85440fe writes from release-e's global routing.
+  Stopped at half of the first iteration.
+* ``drt-tracks``: as ``drt-layers``, and the track grids of M8, M9 and Pad removed
+  (``odb::dbTrackGrid_destroy``). Stopped at half of the first iteration.
+* ``drt-grid``: as ``drt-tracks``, and the tracks of M5, M6 and M7 put on a 72 nm pitch
+  from 9 nm in both directions, on the 36 nm grid of M1 to M3. The router failed in its
+  first iteration: 20 port nets (``chan_data``, ``scan_in``, ``scan_out`` and others)
+  found no path (DRT-0255), since the ports sit on M5, M6 and M7 tracks of the
+  platform's grid. A first attempt that moved M4's tracks as well stopped in pin access
+  with no access point for a memory's ``rd_out[0]`` (DRT-0073); the memories' pins are on
+  M4.
+
+The database edits, in an ``openroad`` session on release-e's ``5_1_grt.odb`` before the
+flow's step, were (``$block`` the block; the track edits in ``drt-tracks`` and
+``drt-grid`` only, the 72 nm tracks in ``drt-grid`` only)::
+
+    $block setMinRoutingLayer 2
+    $block setMaxRoutingLayer 7
+    $block setMinLayerForClock 4
+    $block setMaxLayerForClock 7
+    # M8, M9, Pad
+    odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+    # M5, M6, M7
+    odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+    set grid [odb::dbTrackGrid_create $block $layer]
+    $grid addGridPatternX 9 2596 72
+    $grid addGridPatternY 9 2164 72
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - after pin access / track assignment (GB)
+     - memory at 10 / 20 / 30 / 40 / 50% of the first iteration (GB)
+     - violations at 30%
+   * - release-e (signal layers M2 to Pad)
+     - 1.94 / 3.60
+     - 9.17 / 16.42 / 20.45 / 20.48 / 22.06
+     - 3,251
+   * - release-f (the same database and step)
+     - 1.94 / 3.75
+     - 9.12 / 16.27 / 20.38 / 20.56 / 21.98
+     - 3,251
+   * - drt-layers (M2 to M7)
+     - 1.88 / 3.53
+     - 9.06 / 16.21 / 20.57 / 20.60 / 22.01
+     - 3,251
+   * - drt-tracks (no tracks above M7)
+     - 1.88 / 3.48
+     - 8.67 / 15.62 / 19.68 / 19.84 / 21.23
+     - 3,263
+   * - drt-grid (M5 to M7 on the 36 nm grid)
+     - 1.88 / 3.62
+     - 8.56 / 15.69 / - / - / -
+     - (failed)
+
+Two routings of one database (release-e, release-f) differ by up to 0.15 GB at these
+marks. Within that, the layer range changes nothing but 0.06 GB after pin access.
+Removing the tracks above M7 takes 0.4 to 0.9 GB (about 4%) off each mark, and putting
+M5 to M7 on the 36 nm grid as well takes no more, where a grid made of every layer's
+coordinates would have shrunk to about a fifth in ``drt-grid``. So the track grids of
+the upper layers are not what fills the workers, and what does was not found from the
+router's logs. None of the three settings is adopted on these grounds; the layer range
+is restored for its own sake (run record canonical-c).

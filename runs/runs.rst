@@ -397,6 +397,53 @@ without macros. A run that decided something has a record beside this file.
      - 0 (router)
      -
      - `drt-memory`_
+   * - drt-layers
+     - 3c1d30a
+     - detailed routing of release-e's canonical global-route database with the block's
+       routing layers set back to M2-M7 (clock M4-M7), equal in bytes to what 85440fe
+       writes; stopped at half of the first iteration: same violation counts and memory
+       as release-e and release-f
+     -
+     -
+     -
+     -
+     - 3,251 (router, at 30% of the first iteration)
+     -
+     - `drt-memory`_, `canonical-c`_
+   * - drt-tracks
+     - 3c1d30a
+     - as drt-layers, with no tracks above M7; stopped at half of the first iteration:
+       about 4% less memory at each mark
+     -
+     -
+     -
+     -
+     - 3,263 (router, at 30% of the first iteration)
+     -
+     - `drt-memory`_
+   * - drt-grid
+     - 3c1d30a
+     - as drt-tracks, with M5-M7 tracks on the 36 nm grid: 20 port nets found no path;
+       memory as in drt-tracks until then
+     -
+     -
+     -
+     -
+     - (failed)
+     -
+     - `drt-memory`_
+   * - canonical-c
+     - 3c1d30a, 85440fe
+     - release-e's raw and canonical global-route databases compared attribute by
+       attribute: routing layer range and access points lost; the extended check seen
+       failing without the restore and passing with it
+     -
+     -
+     -
+     -
+     -
+     -
+     - `canonical-c`_
    * - p1
      - 3c1d30a
      - global placement again from release-f's database before it: placement, order
@@ -437,6 +484,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _release-f: release-f.rst
 .. _drt-memory: drt-memory.rst
 .. _place-bytes: place-bytes.rst
+.. _canonical-c: canonical-c.rst
 
 RTL freeze
 ----------
