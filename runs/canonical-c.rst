@@ -67,3 +67,17 @@ private state that the check compares.
   routed (run record drt-memory): through half of the router's first iteration it gave
   the same violation counts as release-e and release-f (0, 0, 3,251, 3,251, 3,251) and
   the same memory within the spread between those two runs.
+
+In the flow
+-----------
+
+A fresh clone of 85440fe ran ``make signoff`` (run release-g): its canonical database is
+the one above (165dbec2d6c285b171b3), its ``read`` step restored the range ``2 7 4 7``,
+and the router gave the same violation counts as release-f after every tenth of every
+iteration. The DEF written from its routed, final and ECO databases equals release-f's,
+so with the range up to Pad the router had put no wire above M7 and the fix changes no
+routed shape of this block; ``make signoff`` and ``--release`` passed.
+
+What was not run: a design whose router would use M8 or M9 with the range up to Pad;
+a search for other attributes that neither DEF nor the check carries, beyond the block's
+own getters read above.

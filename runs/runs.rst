@@ -360,6 +360,19 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock; no V1 corner
      - 12,730 (57.9%)
      - `release-f`_
+   * - release-g
+     - 85440fe
+     - ``make signoff`` in a clean clone, unattended and alone, 1 h 57 min, with the
+       routing layer range kept in the canonical database: SIGNOFF PASS with ``rebuilt``
+       and every own check; ``--release`` PASS; routed, final and ECO databases write
+       release-f's DEF, ECO database equal in bytes
+     - +41.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 beyond stock; no V1 corner
+     - 12,730 (57.9%)
+     - `release-g`_
    * - drt-memory
      - 3c1d30a
      - detailed routing alone, from release-e's canonical global-route database, under
@@ -485,6 +498,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _drt-memory: drt-memory.rst
 .. _place-bytes: place-bytes.rst
 .. _canonical-c: canonical-c.rst
+.. _release-g: release-g.rst
 
 RTL freeze
 ----------

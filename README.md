@@ -20,10 +20,16 @@ SIGNOFF PASS in both modes at every corner, the committed views equal to the one
 built (`rebuilt`), and every own check passing. `signoff run --release` then passed on
 the same database, and a `--record` run wrote `runs/signoff.csv` again, unchanged (run
 record `release-f`). Its canonical global-route, routed, final and ECO databases are
-equal in bytes to those of runs `release-d` and `release-e`. The commits after 3c1d30a
-change only documents, run records, the layout picture, comments in the flow
-configuration and the pin placement script, and a check of the available memory at the
-start of `make signoff`. RTL freeze is at commit bfcf8be, with 11,668
+equal in bytes to those of runs `release-d` and `release-e`. Commit 85440fe keeps the
+block's routing layer range (signal M2 to M7, clock M4 to M7) through the canonical
+global-route database, which had lost it, so that the detailed router had been allowed
+every layer up to Pad (run record `canonical-c`). A fresh clone of 85440fe ran `make
+signoff` unattended and alone in 1 h 57 min with SIGNOFF PASS and every own check, then
+`--release` with SIGNOFF PASS (run `release-g`): its routed, final and ECO databases
+write the same DEF as release 1.0's, and its views equal release 1.0's but for the dates
+in the GDS and SPEF. The other commits after 3c1d30a change only documents, run records,
+the layout picture, comments in the flow configuration and the pin placement script,
+and a check of the available memory at the start of `make signoff`. RTL freeze is at commit bfcf8be, with 11,668
 um2 of standard cells at scan size.
 
 ## Targets and results
@@ -80,8 +86,10 @@ Closed:
   database in a session of its own, with a check that nothing was lost (`canonical-b`).
   Three fresh clones (`release-d`, `release-e`, `release-f`) gave equal canonical, routed,
   final and ECO databases, and the round-trip check has been seen failing on lost
-  properties, reversed guides, an extra LEF and the memories' clock pin type
-  (`canonical-a`, `canonical-b`).
+  properties, reversed guides, an extra LEF, the memories' clock pin type and, since
+  85440fe, the block's routing layer range (`canonical-a`, `canonical-b`,
+  `canonical-c`). The block's access points from the flow's `pin_access` step are not
+  carried over; the router computes its pin access again.
 - The hand-off views (`make views`: GDS, LEF, Liberty for `func` and `shift` at SS, TT
   and FF, each corner written in a session of its own, netlist, SPEF, and one
   self-contained SDC for each mode), their checks, the integration notes, and the
@@ -99,9 +107,11 @@ Open:
   workers keep their memory until the batch ends, so the peak is a quarter of the die's
   workers at once. The thread count hardly changes it (27.2 GB at 4 threads, `drt-t4`;
   30.1 GB at 14, with a routed database equal to release-f's in two thirds of the time,
-  `drt-t14`), nor does the allocator (25.6 GB under jemalloc). The batch and worker sizes
-  are not options of the router or the flow, so the peak has not been brought down (run
-  record `drt-memory`).
+  `drt-t14`), nor does the allocator (25.6 GB under jemalloc), the routing layer range,
+  or the upper layers' track grids (at most 4% less, `drt-layers`, `drt-tracks`,
+  `drt-grid`). What fills each worker was not found from the router's logs. The batch
+  and worker sizes are not options of the router or the flow, so the peak has not been
+  brought down (run record `drt-memory`).
 - Why the placement databases of two runs differ in bytes in some pairs and not in
   others was not found. They hold the same placement, order and identifiers, and equal
   DEF; the differing bytes are internal object identifiers (run record `place-bytes`).
