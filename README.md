@@ -60,7 +60,9 @@ include the memories' clock pins, rest on the kit's typical-only `fakeram7_256x3
 | scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692 (9,948 flops); shift simulation passes |
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 |
 
-The figures equal those of run `release-d`, signed off before on the same databases.
+The figures equal those of run `release-d`, signed off before on the same databases,
+and those of run `release-g` (commit 85440fe), whose `--release` and `--record` runs
+gave the same figures.
 
 ## What is closed and what is open
 
