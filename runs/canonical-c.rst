@@ -35,7 +35,8 @@ Which step reads them: ``detailed_route`` stops with DRT-0509 or DRT-0510 when g
 M7 and clock M4 to M7 before global routing). The routed database of release-f holds
 2 and 10, its final database too, and its ECO database 2 and 7, since the ECO stage
 sources the global-route hook before its reroute. So the router of every run from the
-canonical database on (release-d, release-e, release-f) ran with the signal range up to
+canonical database on (release-d, release-e, release-f and the trials of run record
+drt-memory before drt-layers) ran with the signal range up to
 Pad, and the ECO reroute with M2 to M7. The guides hold no M8, M9 or Pad segment, and
 release-f's router and ECO logs give 0 um of wire on M8, M9 and Pad.
 
