@@ -340,6 +340,12 @@ Estimates and what was not run
   timing of the chip, with the top's clock drivers and the block's netlist and SPEF read
   in place, was not run, so the chip team should time the block's internal hold there
   too and keep that margin in mind.
+* The kit's design rules were checked by the sign-off deck on 258 of the die's 304
+  windows of about 10 um, in 24 draws on the release layout (run records release-f and
+  drc-draws), with no marker beyond a stock block's. The other 46 windows, 30 of them over
+  the memory row, were not checked by the deck.
+  A whole-die run of the flow's deck with its metal and via rules alone found markers
+  only in rules that a stock block breaks too.
 * ``fab_clk`` insertion delay and skew have no cap and are given only as the mean arrival
   above.
 

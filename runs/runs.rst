@@ -469,6 +469,19 @@ without macros. A run that decided something has a record beside this file.
      -
      -
      - `place-bytes`_
+   * - drc-draws
+     - 85440fe
+     - the sign-off drc check alone on release-g's GDS with seeds 2 to 24: every draw
+       passes, 258 of the 304 windows checked in all; the flow's deck on the whole die
+       with its metal and via rules alone: markers only in stock rules; with every rule
+       it did not finish
+     -
+     -
+     -
+     -
+     - 0 beyond stock in every draw
+     -
+     - `drc-draws`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -499,6 +512,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _place-bytes: place-bytes.rst
 .. _canonical-c: canonical-c.rst
 .. _release-g: release-g.rst
+.. _drc-draws: drc-draws.rst
 
 RTL freeze
 ----------

@@ -56,7 +56,7 @@ include the memories' clock pins, rest on the kit's typical-only `fakeram7_256x3
 | utilization | start at 54% | 53.6% at floorplan; 57.9% routed (90,126 placed cells, 12,729.5 um2) |
 | hold buffers (scan order) |  | 8,687 at the clock tree stage; 8,856 hold buffer cells of 645.6 um2 in the ECO database |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass |
-| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and the ECO stage's search finds no V1 corner on the whole die; LVS passes |
+| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and on 23 more draws of the same layout, 258 of the 304 windows in all (`drc-draws`); the ECO stage's search finds no V1 corner on the whole die; LVS passes |
 | scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692 (9,948 flops); shift simulation passes |
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 |
 
@@ -121,8 +121,17 @@ Open:
 - The ECO stage's retry for pins without access (a1d6143) has run once, outside `make
   signoff` (`release-a-eco`); the ECO stages of `release-b`, `release-d`, `release-e` and
   `release-f` met no such pin.
-- The sign-off deck checks 61 of the die's 304 windows of 10 um; the V1 corner search of
-  the ECO stage covers the whole die for that one rule only.
+- The sign-off deck checks 61 of the die's 304 windows of 10 um in a run. Run
+  `drc-draws` (commit 85440fe, on release-g's GDS, whose ECO database equals release
+  1.0's in bytes) drew 23
+  more sets with `--seed` 2 to 24: every draw passed, and together they reached 258
+  windows. The 46 windows that no draw reached, 30 of them over the memory row, are not
+  checked by the sign-off deck; the V1 corner search of the ECO stage covers the whole die for
+  that one rule only.
+  The flow's own deck, run on the whole die with only its metal and via rules (V0 to V9,
+  M1 to M9) in tiles of 20 um, gave markers in 14 rules, all of them rules that the
+  sign-off check counts as stock; its runs with every rule did not finish (the latch-up
+  rule took 33.8 GB). So the front-end rules of those 46 windows stay unchecked.
 - The memory row stays packed from the west edge with the reference memory fourth of
   nine: a row spread under the lanes with the reference memory on the centre line gave
   more wire and twice the overflowed tiles for no gain (`floor-l3`).
