@@ -142,11 +142,12 @@ sign-off check works, but the sign-off check's own copy of it was not compared w
    * - metal and via rules only (V0 to V9, M1 to M9)
      - hierarchical, 8 threads
      - 16:24 to 16:40
-     - stopped in the M1 rules, to make room for the tiled runs
+     - stopped in the V0 rules, to make room for the tiled runs
    * - without ACTIVE.LUP.1
      - flat, tiles of 20 um with 1 um borders, 12 threads
      - 16:42 to 17:16
-     - stopped after 25 minutes in GATE.AUX.2, which sizes every gate by 1 mm upwards
+     - stopped after more than 20 minutes in GATE.AUX.2, which sizes every gate by 1 mm
+       upwards
    * - metal and via rules only
      - flat, tiles of 20 um with 1 um borders, 12 threads
      - 17:16 to 17:36
