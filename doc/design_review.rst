@@ -268,10 +268,14 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
      - With a 20 ps hold margin most scan links still take a hold buffer, which adds
        cells and area after the outline was frozen.
      - minor
-     - None: the margin is kept, because sign-off's hold at FF is the limit and the
-       margin covers the difference between the flow's and sign-off's parasitics. The
-       hold buffers and their area are recorded before and after the new order.
-     - runs ``cts-order`` and ``release-f`` (8,687 hold buffers at the clock tree stage, 57.9% utilization)
+     - Revisited for release 1.1. The margin had not been measured. Run hold-margin
+       measured what the placement estimate loses by routing, and the margin is now the
+       99th percentile of that loss at FF on functional paths (7.04 ps). What misses
+       after routing is repaired by the ECO stage, which fails if any endpoint misses.
+       The constraints carry the hold uncertainty that sign-off applies.
+     - runs ``cts-order`` and ``release-f`` (8,687 hold buffers at the clock tree stage);
+       run hold-margin (no routed endpoint missed at 20 ps; scan links within a group
+       had 11.96 ps or more without a buffer); the ECO stage's check
    * - C3
      - With the packed row the columns above lanes 0, 1 and 2 are 45, 45 and 27 um wide,
        so lane 2 would be much denser than the others if it stayed over its memories.
@@ -335,3 +339,74 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
      - minor
      - The specification names the clock ports and SLVT.
      - the own check ``vt_mix``
+
+Review of the hold strategy
+---------------------------
+
+The hold strategy of release 1.1 (the measured margin, the post-route hold ECO and its
+check, and the kept scan order) was reviewed against the requirements and the changed
+Clock tree, Hold repair and Scan sections and flow scripts, by a reviewer with no part
+in them. The reviewer ran OpenROAD sessions on the trial clock tree database at a 6 ps
+margin (run hold-margin), with wires estimated from placement. No routed database was
+there yet, so no fault after the ECO's reroute was looked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The ECO's timing view read the sign-off SDC without ``::clock_tree_built``, so
+       the port budgets counted from the bare clock instead of a register's clock pin.
+       On the trial database 361 port endpoints then read below 2 ps at FF (worst
+       -138.1 ps), against none in the sign-off view, and port setup read 255 ps too
+       good.
+     - major
+     - The ECO sets ``::clock_tree_built`` before it reads the constraints, as the own
+       checks do.
+     - run hold-margin: the ECO on release 1.0's routed database found 7 endpoints
+       below 15 ps (worst 9.69 ps), against sign-off's 9.7 ps at FF; the ECO stage's
+       check
+   * - H2
+     - The ECO check times ``shift`` with SE held at the scan flops, a view that
+       sign-off does not read. With ``constraints/shift.sdc`` as written, only 664 of
+       9,948 scan inputs had a hold slack at SS in OpenSTA.
+     - major
+     - None to the constraints: sign-off times the gated registers with the SDC as
+       written, and release 1.0 passed it in ``shift``. The check's view times every
+       scan input, a superset of what OpenSTA times with the SDC as written, and the
+       specification says so.
+     - sign-off's timing check in ``shift``; run hold-margin (the check read 8.0 ps of
+       hold at FF in ``shift`` where sign-off gave 9.7 ps)
+   * - H3
+     - The repair view read ``6_final.spef`` again after the scan port buffers, the scan
+       enable split and the first mode's hold buffers were in, so their nets had no
+       parasitics, and nothing checked the annotation.
+     - major
+     - The hold repair now runs before any other change, on a netlist that the SPEF
+       covers, with one read of the constraints, and stops if a loaded net has no
+       parasitics. Only the new hold buffers' own nets lack them during the repair. The
+       check after the reroute times a fresh extraction. A second repair round after
+       the check was not added: a miss there fails the stage.
+     - run hold-margin (the ECO trial); the ECO stage's check
+   * - H4
+     - Global routing repairs hold again, so an endpoint that gained buffers there hides
+       part of its loss, and these endpoints lie in the tail that sets the margin.
+     - minor
+     - The loss is taken only over endpoints with as many hold buffers at both points,
+       and the left-out count is reported.
+     - run hold-margin (146 of 8,009 left out)
+   * - H5
+     - The specification said that every link within a group had at least 13 ps without
+       a buffer and that the endpoints had over 30 ps more slack at SS. The tables show
+       33 links below 13 ps (the least 11.96 ps) and five links between groups with less
+       than 30 ps more at SS.
+     - minor
+     - The specification quotes the measured figures, and the scan order is kept only
+       while the margin stays below 11.96 ps.
+     - run hold-margin
+

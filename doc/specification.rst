@@ -1027,7 +1027,7 @@ gate copies, the two port buffers, and 527 buffers of the tree, the leaves and t
   figures are estimates.
 * After the tree the constraints are read again with propagated clocks, the scan chains
   are ordered again and their ports buffered (section Scan), and timing is repaired at
-  both corners with a hold margin of 20 ps.
+  both corners with the measured hold margin (section Hold repair).
 
 The first tree, built by the stock builder on the four-lane trial, missed both caps (run
 ``cts-l4``), and its record gives the cause.
@@ -1041,6 +1041,47 @@ open while its domain is in reset, so that the synchronous reset reaches every r
 ``fab_clk`` enters in the fabric group on the north edge and drives only the fabric side of
 the FIFOs, the fabric ports, the fabric side of the flush and the fabric reset
 synchronizer. It needs a small tree.
+
+Hold repair
+-----------
+
+The constraints carry 10 ps of hold uncertainty on both clocks, and sign-off times hold
+with it at every corner. The flow's own margin therefore covers only the error of its
+parasitic estimate, and hold is repaired in two places.
+
+* At the clock tree stage, on wires estimated from placement, and again at global routing
+  on the router's estimate, every endpoint is repaired to ``HOLD_SLACK_MARGIN``, 7.04 ps.
+  This is the 99th percentile of the hold slack that functional register paths lost at
+  FF from the clock tree stage to the routed database with extracted parasitics, on
+  release 1.0's flow (run record hold-margin). The other classes lost less at that
+  percentile: 5.76 ps on scan links between leaf groups, 2.46 ps on port paths and
+  2.26 ps on scan links within a group. Memory paths lost 16.93 ps. They are 162 of the
+  8,009 endpoints, and the flow's repair takes one margin, so what they lose beyond
+  7.04 ps is left to the ECO stage.
+* FF sets the margin. Without hold buffers, at the clock tree stage, each scan link
+  within a group had at least 24.6 ps more slack at SS than at FF, and each functional
+  path 13.7 ps more, which exceeds what they lose more at SS (3.08 and 11.01 ps at the
+  99th percentile). Port paths are the exception, since 228 of the 311 had less than
+  11 ps more slack at SS. What they lose at SS beyond the margin (10.39 ps at the 99th
+  percentile) is also left to the ECO stage.
+* After detailed routing the ECO stage times the routed database on its extracted
+  parasitics, both corners loaded, with the functional constraints, which time the scan
+  inputs as well. It adds buffers wherever hold slack lies below ``ECO_HOLD_MARGIN``
+  (2 ps), keeping a setup margin of 0. Only the new buffers are legalized, and only the
+  nets of their pins are routed again. The constraints are read once: their port delays
+  refer to register clock pins, and OpenSTA can't replace such a delay, so the shift
+  constraints can't follow in the same session.
+* The ECO stage then extracts its database afresh and times each mode at SS and at FF in
+  a session of its own. It fails if any setup or hold endpoint misses.
+* In ``shift`` OpenSTA passes no clock through a clock gate whose SE pin is held at 1,
+  and leaves the gated registers untimed. The flow's own check therefore holds SE at 1
+  on the scan flops instead of at ``scan_en``, and takes the paths from ``scan_en`` to
+  the gates' enables as false, since the constant holds every gate open in ``shift``.
+  Sign-off times the gated registers with the constraints as written.
+* The scan order is kept (section Scan). Within one leaf group the launching and
+  capturing flops share their clock net. At FF every such link had at least 11.96 ps of
+  hold slack without a buffer at the clock tree stage, well above the margin, so these
+  links take none.
 
 Scan
 ----
@@ -1068,8 +1109,7 @@ The block is full scan.
   the chain keeps to its course north and back. Of the next four groups it takes the one
   that costs least in wire plus 1 um for every ps by which that group's first flop is
   clocked after the flop before it. A link from an early leaf to a late one is then
-  rare. Most links still take one hold buffer, because of the 20 ps hold margin. The
-  list of chains in the results is rewritten in this order.
+  rare. The list of chains in the results is rewritten in this order.
 * In run ``cts-order`` the new order alone cut the hold buffers of the clock tree stage
   from 10,642 to 8,489. The routed database of run ``rebuild-l3`` holds 8,794 hold
   buffers, against 10,864 in run ``clean-l3``. Run ``release-f`` added 8,687 at the clock

@@ -97,7 +97,11 @@ export CTS_TRIM_STEP          = 20
 export CTS_TRIM_WINDOW        = 55
 export SCAN_ENABLE_FANOUT     = 24
 export SCAN_ENABLE_SPAN       = 20
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired to what the placement estimate loses by routing at FF, the
+# 99th percentile of that loss over the endpoints behind hold buffers in
+# release 1.0 (run record hold-margin, scripts/hold_margin.py). The
+# constraints carry the hold uncertainty.
+export HOLD_SLACK_MARGIN      = 7.04
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
@@ -109,3 +113,9 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/drt_pre.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_pre.tcl
+
+# ECO
+# Hold that misses after routing is repaired on the routed database
+# (flow/eco_fix.tcl) to this margin, which covers the new buffers' nets, whose
+# parasitics the repair does not see until they are routed.
+export ECO_HOLD_MARGIN        = 2

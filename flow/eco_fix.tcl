@@ -238,10 +238,63 @@ if { [info exists ::env(ECO_EXTRA_PINS)] } {
 }
 puts "Nets of pins without access: [lsort -unique $extra_nets]"
 
+# HOLD MISSES AFTER ROUTING
+# The clock tree stage repairs hold only to the margin that the run record
+# hold-margin measured (HOLD_SLACK_MARGIN). What still misses on the routed
+# database's parasitics (6_final.spef, read for each corner) is repaired here to
+# ECO_HOLD_MARGIN, under the functional constraints with both corners loaded.
+# These time the scan inputs too, with the same clock tree. The constraints are
+# read once: the sign-off SDC's port delays refer to register clock pins, and
+# OpenSTA can't replace such a delay, so a second mode can't follow in this
+# session. Shift is checked in a session of its own after the reroute
+# (flow/eco_check.tcl).
+if { ![info exists ::env(ECO_HOLD_MARGIN)] || ![string is double -strict $::env(ECO_HOLD_MARGIN)] } {
+  error "ECO_HOLD_MARGIN is not set to a number"
+}
+set ::eco_hold_margin $::env(ECO_HOLD_MARGIN)
+sta::clear_sta
+# Without this the port budgets count from the bare clock, not from the tree.
+set ::clock_tree_built 1
+set spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+# Again after the SDC, so that its port loads are annotated too.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set unannotated [unannotated_loaded_drivers]
+if { $unannotated ne "" } {
+  error "[llength $unannotated] loaded nets have no parasitics in $spef, such as [lindex $unannotated 0]"
+}
+
+# Endpoints whose hold slack lies below the margin, at any corner.
+proc hold_shortfalls { margin } {
+  set count 0
+  set worst ""
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                 -slack_max $margin] {
+    set slack [get_property $end slack]
+    if { $slack < $margin } {
+      incr count
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return [list $count $worst]
+}
+
+lassign [hold_shortfalls $::eco_hold_margin] hold_count worst
+puts "Hold after routing: $hold_count endpoints below $::eco_hold_margin ps, worst $worst"
+step_done hold_misses
+
 # NOTHING TO FIX
 # The routed database is written out unchanged, with no new routing.
 if { [llength $split_nets] == 0 && [llength $bare_ports] == 0 && [llength $reversed_buffers] == 0
-     && [llength $v1_nets] == 0 } {
+     && [llength $v1_nets] == 0 && $hold_count == 0 } {
   puts "ECO: nothing to fix, 6_final written as 7_eco"
   orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
@@ -263,6 +316,37 @@ proc buffer_inst { buffer } {
   }
   return [[ord::get_db_block] findInst $name]
 }
+
+# HOLD REPAIR
+# Only buffers are added, and setup keeps the flow's margin of 0. A cell that
+# repair adds or changes is legalized and its nets are routed again.
+set hold_added 0
+if { $hold_count } {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+    -skip_vt_swap -skip_crit_vt_swap -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] } {
+      lappend new_cells $inst
+      incr hold_added
+      puts "Hold repair added $name ([[$inst getMaster] getName])"
+    } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      lappend new_cells $inst
+      puts "Hold repair resized $name to [[$inst getMaster] getName]"
+    }
+  }
+  if { [dict size $masters] + $hold_added != [llength [$block getInsts]] } {
+    error "hold repair removed cells"
+  }
+  lassign [hold_shortfalls $::eco_hold_margin] count worst
+  puts "Hold repair: $hold_added cells added, $count endpoints still below $::eco_hold_margin ps, worst $worst"
+}
+step_done hold_repair
 
 # SCAN PORT BUFFERS
 foreach buffer $reversed_buffers {

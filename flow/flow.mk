@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -C $(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt canonical route final eco eco-fix eco-fix-gds ci-place flow-clean
+.PHONY: synth floorplan place cts grt canonical route final eco eco-fix eco-fix-gds eco-check ci-place flow-clean
 
 synth:
 	$(ORFS) synth
@@ -93,6 +93,31 @@ eco-fix:
 	$(MAKE) --no-print-directory eco-fix-gds
 	$(ECO_PYTHON) $(FLOW_SOURCE)/v1_corners.py $(FLOW_RESULTS)/7_eco.gds \
 		$(FLOW_WORK)/reports/asap7/crimper_bpp/base/7_eco_v1_left.txt --expect-none
+	$(MAKE) --no-print-directory eco-check
+
+# The ECO database, extracted afresh, in both sign-off modes at SS and FF
+# (flow/eco_check.tcl): the stage fails if any setup or hold endpoint misses.
+ECO_CHECK_DIR = $(FLOW_WORK)/reports/asap7/crimper_bpp/base/7_eco_check
+ECO_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(abspath $(FLOW_SOURCE)/..) \
+	TIMING_ODB=$(FLOW_RESULTS)/7_eco.odb TIMING_SPEF=$(ECO_CHECK_DIR)/crimper_bpp_ss.spef
+
+eco-check:
+	rm -rf $(ECO_CHECK_DIR) && mkdir -p $(ECO_CHECK_DIR)
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(ECO_CHECK_DIR) VIEWS_ODB=$(FLOW_RESULTS)/7_eco.odb \
+		openroad -no_init -no_splash -threads 1 -exit $(FLOW_SOURCE)/views/extract.tcl \
+		> $(ECO_CHECK_DIR)/extract.log 2>&1 || { tail -5 $(ECO_CHECK_DIR)/extract.log; exit 1; }
+	pids=""; for mode in func shift; do for corner in SS FF; do \
+	  $(ECO_CHECK_ENV) TIMING_SDC=$(abspath $(FLOW_SOURCE)/../constraints)/$$mode.sdc TIMING_CORNER=$$corner \
+	    openroad -no_init -no_splash -threads 2 -exit $(FLOW_SOURCE)/eco_check.tcl \
+	    > $(ECO_CHECK_DIR)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(ECO_CHECK_DIR)/*_*.log; do \
+	  grep -q '^ECO_CHECK ' $$log || { echo "FAIL eco-check: no result in $$log"; tail -3 $$log; failed=1; }; \
+	done; \
+	grep -h '^ECO_CHECK ' $(ECO_CHECK_DIR)/*_*.log | tee $(ECO_CHECK_DIR)/summary.txt; \
+	if grep -q ' missing [1-9]' $(ECO_CHECK_DIR)/summary.txt || [ $$failed -ne 0 ]; then \
+	  echo "FAIL eco-check"; exit 1; fi; \
+	echo "PASS eco-check"
 
 eco-fix-gds:
 	KLAYOUT_CMD=$${KLAYOUT_CMD:-klayout} GDS_ALLOW_EMPTY="fakeram.*" $(FLOW_HOME)/scripts/klayout.sh -zz \

@@ -482,6 +482,19 @@ without macros. A run that decided something has a record beside this file.
      - 0 beyond stock in every draw
      -
      - `drc-draws`_
+   * - hold-margin
+     - 0167ef4
+     - release 1.0's flow again to the final database: hold slack of the 8,009
+       endpoints behind hold buffers at the clock tree stage and routed, by class; the
+       hold margin set to 7.04 ps from it; the ECO's hold repair tried at 15 ps and its
+       check seen failing
+     - +42.7
+     -
+     - +9.7
+     -
+     -
+     - 12,862 at global routing
+     - `hold-margin`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -513,6 +526,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _canonical-c: canonical-c.rst
 .. _release-g: release-g.rst
 .. _drc-draws: drc-draws.rst
+.. _hold-margin: hold-margin.rst
 
 RTL freeze
 ----------

@@ -135,7 +135,14 @@ Open:
 - The memory row stays packed from the west edge with the reference memory fourth of
   nine: a row spread under the lanes with the reference memory on the centre line gave
   more wire and twice the overflowed tiles for no gain (`floor-l3`).
-- Most scan links still take one hold buffer under the 20 ps hold margin (`cts-order`).
+- Release 1.1 (hold buffers) is in progress and not yet signed off. Run `hold-margin`
+  measured the hold slack that the placement estimate loses by routing, by endpoint
+  class, and the clock tree stage now repairs to 7.04 ps instead of 20 ps. The ECO stage
+  repairs what misses after routing and then checks both modes at SS and FF on a fresh
+  extraction (`make eco-check`). Release 1.0's figures above still stand until a release
+  run of the new flow passes. The ECO's repair reads the functional constraints only,
+  which time the scan inputs too: the shift constraints can't be read after them in one
+  OpenROAD session, so shift is judged by the check and by sign-off.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
 - Mutants: with the default seed one survivor lies outside what the specification
@@ -164,6 +171,7 @@ a four-lane copy, the four-state reset simulation, `signoff run --only
 lock,design,bench,coverage`, the mutants, and the flow through global placement with its
 checks and `signoff run --early`. Other targets: `make bench`, `make model-test`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
+`make eco-fix` (the ECO stage on the final database, ending with `make eco-check`),
 `make views` (writes and checks every hand-off view in `build/views`), `make views-commit
 VIEWS_RUN=name` (copies the committable ones into `views/`), `make signoff`.
 
