@@ -495,6 +495,18 @@ without macros. A run that decided something has a record beside this file.
      -
      - 12,862 at global routing
      - `hold-margin`_
+   * - hold-a
+     - 821404c
+     - the flow with the 7.04 ps hold margin from the clock tree stage to the ECO
+       stage, on hold-margin's placement: 1,673 hold buffers in the routed database
+       (8,856 before), none needed after routing
+     -
+     -
+     -
+     -
+     -
+     - 12,338 at global routing
+     - `hold-a`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -527,6 +539,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _release-g: release-g.rst
 .. _drc-draws: drc-draws.rst
 .. _hold-margin: hold-margin.rst
+.. _hold-a: hold-a.rst
 
 RTL freeze
 ----------

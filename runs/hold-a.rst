@@ -1,0 +1,79 @@
+hold-a: the flow with the measured hold margin, first attempt for release 1.1
+=============================================================================
+
+The first run of the flow with the hold margin of run hold-margin (7.04 ps) and the
+post-route hold repair of the ECO stage. It reused that run's placement: synthesis and
+placement are unchanged by the new settings, so the steps of ``make signoff`` (``make
+final``, ``make eco-fix``, ``make views``, ``signoff run -j 8``, ``make own-checks``) ran
+from the clock tree stage on, with the placed database left in place, at commit 821404c's flow, ``FLOW_CORES`` =
+8, from 00:35 UTC on 2026-12-24. It was not a fresh clone, and CI ran in a clone beside it
+during global and detailed routing (at the lowest priority), so its run times are not a
+release run's.
+
+Hold buffers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run hold-margin (release 1.0's flow, 20 ps)
+     - hold-a (7.04 ps)
+   * - clock tree stage (RSZ-0046, RSZ-0032)
+     - 7,407 endpoints, 8,687 buffers
+     - 821 endpoints, 1,567 buffers
+   * - global routing
+     - 162 endpoints, 169 buffers
+     - 105 endpoints, 106 buffers
+   * - routed database, cells named as hold buffers
+     - 8,856 cells, 645.6 um2
+     - 1,673 cells, 122.0 um2
+   * - ECO stage, endpoints below 2 ps after routing
+     - not run
+     - 0
+
+After routing no endpoint lay below the ECO's 2 ps in the functional view at SS or FF::
+
+   Hold after routing: 0 endpoints below 2 ps, worst
+
+so the ECO stage added no hold buffer. Its first reroute of the other nets (the clock
+nets at V1 corners) stopped with ``DRT-1231`` on a pin that it had not touched, and the
+target's retry routed that pin's net again too::
+
+   [ERROR DRT-1231] Pin g_lane\[0\].u_lane.store_q\[0\]\[128\]/SE does not have access point
+   ECO attempt 1 stopped on pins without access: g_lane\[0\].u_lane.store_q\[0\]\[128\]/SE
+
+This is the first time that retry ran inside the ECO target of a full run.
+
+Run time and memory
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - hold-margin, time / peak
+     - hold-a, time / peak
+   * - clock tree (``4_1_cts``)
+     - 17 min 28 s / 2.2 GB
+     - 11 min 19 s / 2.1 GB
+   * - global routing (``5_1_grt``)
+     - 22 min 8 s / 3.1 GB
+     - 17 min 50 s / 3.0 GB
+   * - detailed routing (``5_2_route``)
+     - 82 min 15 s / 29.6 GB
+     - 74 min 45 s / 29.0 GB
+   * - router's own peak (DRT-0267)
+     - 28.9 GB
+     - 28.3 GB
+
+The router's peak fell by 0.6 GB with 7,183 fewer cells, within the spread between two
+runs of one database (run record drt-memory). Both runs shared the machine with other
+work for parts of their routing, so the times are not comparable with release-g's.
+
+Not yet read
+------------
+
+The ECO stage's second reroute, its check, the views, the sign-off run and the own
+checks had not finished when this record was written. Setup, power, area, clock figures
+and the sign-off verdict of this run are therefore not given here.

@@ -142,7 +142,11 @@ Open:
   extraction (`make eco-check`). Release 1.0's figures above still stand until a release
   run of the new flow passes. The ECO's repair reads the functional constraints only,
   which time the scan inputs too: the shift constraints can't be read after them in one
-  OpenROAD session, so shift is judged by the check and by sign-off.
+  OpenROAD session, so shift is judged by the check and by sign-off. The first run of the
+  new flow (`hold-a`, on `hold-margin`'s placement, not a fresh clone) left 1,673 hold
+  buffers of 122.0 um2 in the routed database, against 8,856 of 645.6 um2, and no
+  endpoint below the ECO's 2 ps after routing; its check and sign-off had not finished
+  when this was written.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
 - Mutants: with the default seed one survivor lies outside what the specification
