@@ -1077,7 +1077,9 @@ parasitic estimate, and hold is repaired in two places.
   and leaves the gated registers untimed. The flow's own check therefore holds SE at 1
   on the scan flops instead of at ``scan_en``, and takes the paths from ``scan_en`` to
   the gates' enables as false, since the constant holds every gate open in ``shift``.
-  Sign-off times the gated registers with the constraints as written.
+  This replaces the port's constant in a run-time copy of the constraints, so that the
+  port delays count from the mean arrival over every register, as in sign-off (run
+  record hold-a). Sign-off times the gated registers with the constraints as written.
 * The scan order is kept (section Scan). Within one leaf group the launching and
   capturing flops share their clock net. At FF every such link had at least 11.96 ps of
   hold slack without a buffer at the clock tree stage, well above the margin, so these

@@ -10,9 +10,9 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] scripts timing_session.tcl]
 source [file join [file dirname [file normalize [info script]]] eco_modes.tcl]
 
-set corner [open_corner]
 set mode [file rootname [file tail [session_setting TIMING_SDC]]]
-mode_timing_fixups $mode
+set ::env(TIMING_SDC) [mode_constraints [session_setting TIMING_SDC] [session_setting ECO_CHECK_DIR]]
+set corner [open_corner]
 
 proc side_figures { side } {
   set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \

@@ -107,7 +107,9 @@ eco-check:
 		openroad -no_init -no_splash -threads 1 -exit $(FLOW_SOURCE)/views/extract.tcl \
 		> $(ECO_CHECK_DIR)/extract.log 2>&1 || { tail -5 $(ECO_CHECK_DIR)/extract.log; exit 1; }
 	pids=""; for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(ECO_CHECK_DIR)/$${mode}_$$corner; \
 	  $(ECO_CHECK_ENV) TIMING_SDC=$(abspath $(FLOW_SOURCE)/../constraints)/$$mode.sdc TIMING_CORNER=$$corner \
+	    ECO_CHECK_DIR=$(ECO_CHECK_DIR)/$${mode}_$$corner \
 	    openroad -no_init -no_splash -threads 2 -exit $(FLOW_SOURCE)/eco_check.tcl \
 	    > $(ECO_CHECK_DIR)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \

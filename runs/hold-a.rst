@@ -71,9 +71,54 @@ The router's peak fell by 0.6 GB with 7,183 fewer cells, within the spread betwe
 runs of one database (run record drt-memory). Both runs shared the machine with other
 work for parts of their routing, so the times are not comparable with release-g's.
 
+The ECO stage's check
+---------------------
+
+The second reroute finished clean, and the check then failed in ``shift`` at FF, on 13
+port paths into the capture registers::
+
+   ECO_CHECK func FF setup 215.9 hold 2.6 missing 0
+   ECO_CHECK func SS setup 35.7 hold 21.3 missing 0
+   ECO_CHECK shift FF setup 394.6 hold -3.9 missing 13
+   ECO_CHECK shift SS setup 72.3 hold 21.3 missing 0
+
+The worst was ``chan_valid`` to ``u_capture.valid_q`` at -3.91 ps. Its input delay
+referred to ``u_capture.burst_freq[17]/CLK``, clocked at 126.4 ps, while the capturing
+flop was clocked at 169.5 ps. The port delays count from the register nearest the mean
+clock arrival, and the check had computed that mean with ``constraints/shift.sdc`` as
+written, where OpenSTA passes no clock through the gates. The mean then covered only
+the ungated registers and came early. The check's SE fix-up came after the constraints,
+too late to change it. Sign-off, which times the gated registers itself, referred the
+same ports to ``u_sequencer.step_next[0][13]/CLK`` and passed all 42 slack items of this
+run, with a worst hold of 2.6 ps in ``shift`` at FF.
+
+The check now reads a run-time copy of the shift constraints in which the fix-up stands
+in place of the port's constant, so that the mean is taken over every register
+(``flow/eco_modes.tcl``). Run again on the same ECO database (``make eco-check``) it
+passed, and read what sign-off read at FF::
+
+   ECO_CHECK func FF setup 215.9 hold 2.6 missing 0
+   ECO_CHECK func SS setup 35.7 hold 21.3 missing 0
+   ECO_CHECK shift FF setup 394.6 hold 2.6 missing 0
+   ECO_CHECK shift SS setup 72.3 hold 21.3 missing 0
+
+The ECO's own repair reads the functional constraints, whose mean is taken over every
+register, so it was not affected. The ``make eco-fix`` of this run stopped at the first
+check, so the run's ``make views`` and sign-off ran on its ECO database anyway (the
+sequence goes on after a failed part, as ``make signoff`` does).
+
+Sign-off
+--------
+
+The sign-off run on the ECO database (``-j 8``) passed, among others, slack (42 of 42),
+corners, electrical, parasitics, equivalence, crossings, LVS, coverage and bench.
+``rebuilt`` failed, since the committed views are still release 1.0's. The rest of the
+run had not finished when this record was written.
+
 Not yet read
 ------------
 
-The ECO stage's second reroute, its check, the views, the sign-off run and the own
-checks had not finished when this record was written. Setup, power, area, clock figures
-and the sign-off verdict of this run are therefore not given here.
+Power, cell area and clock figures of this run, and the own checks, had not finished
+when this record was written. This run is not a release run: it started from
+hold-margin's placement in a checkout that was not fresh, and its views were not
+committed.

@@ -499,10 +499,11 @@ without macros. A run that decided something has a record beside this file.
      - 821404c
      - the flow with the 7.04 ps hold margin from the clock tree stage to the ECO
        stage, on hold-margin's placement: 1,673 hold buffers in the routed database
-       (8,856 before), none needed after routing
+       (8,856 before), none needed after routing; ECO check corrected for shift;
+       sign-off slack passed
+     - +35.7
      -
-     -
-     -
+     - +2.6
      -
      -
      - 12,338 at global routing

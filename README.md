@@ -145,8 +145,13 @@ Open:
   OpenROAD session, so shift is judged by the check and by sign-off. The first run of the
   new flow (`hold-a`, on `hold-margin`'s placement, not a fresh clone) left 1,673 hold
   buffers of 122.0 um2 in the routed database, against 8,856 of 645.6 um2, and no
-  endpoint below the ECO's 2 ps after routing; its check and sign-off had not finished
-  when this was written.
+  endpoint below the ECO's 2 ps after routing. Its ECO check first failed 13 shift port
+  paths that sign-off passed, because the check took the port delays' reference from
+  the ungated registers only; corrected, it passed on the same database with sign-off's
+  worst hold of 2.6 ps at FF. Sign-off's slack, LVS, equivalence and bench checks passed
+  on that database, and `rebuilt` failed against release 1.0's committed views. Its
+  power, area and clock figures are not yet read. Release 1.1 still needs its views and
+  `runs/signoff.csv` renewed, and then a fresh clone's `make signoff` and `--release`.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
 - Mutants: with the default seed one survivor lies outside what the specification
