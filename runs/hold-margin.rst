@@ -131,8 +131,9 @@ Post-route repair and its check
      ECO_CHECK shift SS setup 70.0 hold 42.3 missing 0
 
   Sign-off gave release 1.0 a hold slack of +9.7 ps at FF and a shift setup slack of
-  +395.3 ps at FF (run release-f, on the ECO database). The check's shift view times
-  every scan input and reads 8.0 ps there.
+  +395.3 ps at FF (run release-f, on the ECO database). This first version of the check
+  read 8.0 ps of hold in shift at FF, since it took the port delays' reference from the
+  ungated registers only; run record hold-a gives the correction.
 * The check was seen to fail: with the core clock's hold uncertainty raised from 10 to
   25 ps in a copy of the functional SDC it printed ``ECO_CHECK func FF setup 213.0 hold
   -5.3 missing 7`` and stopped with an error.
