@@ -110,15 +110,51 @@ sequence goes on after a failed part, as ``make signoff`` does).
 Sign-off
 --------
 
-The sign-off run on the ECO database (``-j 8``) passed, among others, slack (42 of 42),
-corners, electrical, parasitics, equivalence, crossings, LVS, coverage and bench.
-``rebuilt`` failed, since the committed views are still release 1.0's. The rest of the
-run had not finished when this record was written.
+``signoff run -j 8`` on the ECO database ended with ``SIGNOFF FAIL crimper_bpp: 28
+passed; failed: rebuilt, record``. ``rebuilt`` failed because the committed views are
+still release 1.0's, and ``record`` because one main figure moved by more than 2% from
+``runs/signoff.csv``. Every other check passed, slack (42 of 42), drc, LVS, IR and
+mutants among them. Its figures, against release 1.0 (run release-f):
 
-Not yet read
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-f
+     - hold-a
+   * - cell area
+     - 12,729.5 um2
+     - 12,205.9 um2
+   * - placed cells
+     - 90,126
+     - 82,943
+   * - power at SS, func
+     - 63.42 mW
+     - 63.01 mW (memories 38.88, leakage 2.63)
+   * - setup, func, SS / TT / FF
+     - +41.5 / +159.6 / +216.0 ps
+     - +35.7 / +162.2 / +219.3 ps
+   * - setup, shift, SS
+     - +69.9 ps
+     - +72.3 ps
+   * - hold, both modes, SS / TT / FF
+     - +42.2 / +27.9 / +9.7 ps
+     - +21.3 / +12.1 / +2.6 ps
+   * - IR drop
+     - 1.43%
+     - 1.44%
+   * - core clock skew (sign-off's figure)
+     -
+     - 51.9 ps
+
+The own checks of the run passed, the clock report and the Vt mix among them; their
+figures were not read into this record.
+
+Not yet done
 ------------
 
-Power, cell area and clock figures of this run, and the own checks, had not finished
-when this record was written. This run is not a release run: it started from
-hold-margin's placement in a checkout that was not fresh, and its views were not
-committed.
+This run is not a release run: it started from hold-margin's placement in a checkout
+that was not fresh. The views were not renewed (``make views-commit``) and no
+``--record`` run was made, so a ``make signoff`` of this commit still fails
+``rebuilt`` and ``record``. The named groups and the clock insertion delay were not
+read.

@@ -149,9 +149,11 @@ Open:
   paths that sign-off passed, because the check took the port delays' reference from
   the ungated registers only; corrected, it passed on the same database with sign-off's
   worst hold of 2.6 ps at FF. Sign-off's slack, LVS, equivalence and bench checks passed
-  on that database, and `rebuilt` failed against release 1.0's committed views. Its
-  power, area and clock figures are not yet read. Release 1.1 still needs its views and
-  `runs/signoff.csv` renewed, and then a fresh clone's `make signoff` and `--release`.
+  on that database, with cell area 12,205.9 um2 (12,729.5 in release 1.0), power 63.01
+  mW (63.42) and hold +2.6 ps at FF; `rebuilt` and `record` failed against release 1.0's
+  committed views and `runs/signoff.csv` (run record `hold-a`). Release 1.1 still needs
+  its views and `runs/signoff.csv` renewed, and then a fresh clone's `make signoff` and
+  `--release`.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
 - Mutants: with the default seed one survivor lies outside what the specification
