@@ -210,7 +210,8 @@ Where requests meet
    * - input FIFO full
      - ``fab_in_ready`` low; no word is lost
    * - two messages formed in the same cycle
-     - the order between them is free; both are sent or counted
+     - the order between them is free; each is sent unless a drop rule of the specification
+       (Messages to the fabric) applies
 
 Resets
 ------

@@ -474,6 +474,13 @@ has been accepted. A message enters the output FIFO whole or not at all. One tha
 too little room, or comes while the fabric domain is in reset or the FIFOs are being
 flushed, is dropped without stalling anything and counted in the next STATUS message.
 
+The composer writes one word a core cycle into the output FIFO, and a STATUS goes in as
+two words in consecutive cycles. Messages formed together are served in the order overrun
+ERROR, grant ERROR, STATUS, parser ERROR. Overrun ERRORs are formed at least two cycles
+apart and grant ERRORs at least four, so each is served before its source forms the next.
+The parser takes no word while its last ERROR still waits, so it loses the cycles that the
+composer spends on the other sources.
+
 Reset of one domain
 -------------------
 

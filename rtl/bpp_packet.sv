@@ -119,11 +119,13 @@ module bpp_packet (
     end
   end
 
-  // The parser takes a word in every cycle except while a REFLOAD waits at its header.
+  // The parser takes a word in every cycle except while a REFLOAD waits at its header or
+  // its last message waits for the composer.
   logic ref_free;
+  logic parse_hold;
 
   assign ref_free = !grant_armed && !mem_busy;
-  assign take = word_valid_q && state_q != REF_WAIT;
+  assign take = word_valid_q && state_q != REF_WAIT && !parse_hold;
 
   // error to the composer
   logic       perr_q;
@@ -148,10 +150,12 @@ module bpp_packet (
     end else begin
       grant_valid <= 1'b0;
       ref_we <= 1'b0;
-      perr_q <= 1'b0;
+      if (!parse_hold) begin
+        perr_q <= 1'b0;
+      end
       if (!link_run) begin
         state_q <= HEADER;
-      end else begin
+      end else if (!parse_hold) begin
         case (state_q)
           HEADER: begin
             if (take) begin
@@ -302,9 +306,10 @@ module bpp_packet (
   end
 
   // MESSAGE SOURCES
-  // Each source holds one pending message. The composer serves one message a cycle and
-  // never waits. A message that finds too little room or a flush, or whose source still
-  // holds one, is dropped and counted.
+  // Each source holds one pending message, and the composer serves one message a cycle.
+  // Overrun ERRORs come at least two cycles apart and grant ERRORs at least four, so
+  // with the priority below neither source forms a message while its last one waits. A
+  // parser message that would find its slot still full holds the parser instead.
   logic        status_pend_q;
   logic [7:0]  status_tag_q;
   logic [1:0]  status_flags_q;
@@ -334,53 +339,43 @@ module bpp_packet (
   logic        room_two;
   logic        send;
   logic [31:0] send_word;
-  logic [2:0]  drops;
 
   // A word pushed last cycle is not yet in the free count.
   assign room = out_free - {4'd0, out_push};
   assign room_one = link_run && room >= 5'd1;
   assign room_two = link_run && room >= 5'd2;
 
-  assign serve_status = !second_q && status_pend_q;
-  assign serve_overrun = !second_q && !status_pend_q && overrun_pend_q;
-  assign serve_grant = !second_q && !status_pend_q && !overrun_pend_q && grant_pend_q;
-  assign serve_parse = !second_q && !status_pend_q && !overrun_pend_q && !grant_pend_q && parse_pend_q;
+  // overrun, grant, STATUS, parser
+  assign serve_overrun = !second_q && overrun_pend_q;
+  assign serve_grant = !second_q && !overrun_pend_q && grant_pend_q;
+  assign serve_status = !second_q && !overrun_pend_q && !grant_pend_q && status_pend_q;
+  assign serve_parse = !second_q && !overrun_pend_q && !grant_pend_q && !status_pend_q && parse_pend_q;
+  assign parse_hold = perr_q && parse_pend_q && !serve_parse;
 
   always_comb begin
     send = 1'b0;
     send_word = 32'd0;
-    if (serve_status) begin
-      send = room_two;
-      send_word = {TYPE_STATUS, 2'b00, status_flags_q, dropped_q, 8'd0, status_tag_q};
-    end else if (serve_overrun) begin
+    if (serve_overrun) begin
       send = room_one;
       send_word = {TYPE_ERROR, ERROR_OVERRUN, 12'd0, TYPE_GRANT, overrun_tag_q};
     end else if (serve_grant) begin
       send = room_one;
       send_word = {TYPE_ERROR, grant_err_q, 12'd0, TYPE_GRANT, grant_err_tag_q};
+    end else if (serve_status) begin
+      send = room_two;
+      send_word = {TYPE_STATUS, 2'b00, status_flags_q, dropped_q, 8'd0, status_tag_q};
     end else if (serve_parse) begin
       send = room_one;
       send_word = parse_word_q;
     end
   end
 
-  // dropped messages of this cycle
+  // dropped message of this cycle
   logic served;
-  logic status_clash;
-  logic overrun_clash;
-  logic grant_clash;
-  logic parse_clash;
+  logic drop;
 
   assign served = serve_status || serve_overrun || serve_grant || serve_parse;
-  assign status_clash = status_req && status_pend_q && !serve_status;
-  assign overrun_clash = overrun && overrun_pend_q && !serve_overrun;
-  assign grant_clash = grant_error && grant_pend_q && !serve_grant;
-  assign parse_clash = perr_q && parse_pend_q && !serve_parse;
-  assign drops = {2'd0, served && !send} + {2'd0, status_clash} + {2'd0, overrun_clash} + {2'd0, grant_clash} + {2'd0, parse_clash};
-
-  logic [8:0] dropped_sum;
-
-  assign dropped_sum = {1'b0, dropped_q} + {6'd0, drops};
+  assign drop = served && !send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,7 +402,7 @@ module bpp_packet (
       end else if (serve_grant) begin
         grant_pend_q <= 1'b0;
       end
-      if (perr_q) begin
+      if (perr_q && !parse_hold) begin
         parse_pend_q <= 1'b1;
       end else if (serve_parse) begin
         parse_pend_q <= 1'b0;
@@ -416,31 +411,29 @@ module bpp_packet (
       second_q <= serve_status && send;
       out_push <= send || (second_q && link_run);
 
-      // STATUS restarts the count with the drops of its own cycle
+      // STATUS restarts the count
       if (serve_status && send) begin
-        dropped_q <= {5'd0, drops};
-      end else if (dropped_sum[8]) begin
-        dropped_q <= 8'd255;
-      end else begin
-        dropped_q <= dropped_sum[7:0];
+        dropped_q <= 8'd0;
+      end else if (drop && dropped_q != 8'd255) begin
+        dropped_q <= dropped_q + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (status_req && !(status_pend_q && !serve_status)) begin
+    if (status_req) begin
       status_tag_q <= status_tag;
       status_flags_q <= status_flags;
       status_time_q <= timebase;
     end
-    if (overrun && !(overrun_pend_q && !serve_overrun)) begin
+    if (overrun) begin
       overrun_tag_q <= overrun_tag;
     end
-    if (grant_error && !(grant_pend_q && !serve_grant)) begin
+    if (grant_error) begin
       grant_err_q <= {1'b0, grant_code};
       grant_err_tag_q <= result_tag_q;
     end
-    if (perr_q && !(parse_pend_q && !serve_parse)) begin
+    if (perr_q && !parse_hold) begin
       parse_word_q <= {TYPE_ERROR, perr_code_q, 12'd0, header_type_q, header_low_q};
     end
     if (serve_status && send) begin
