@@ -222,14 +222,15 @@ Resets
    * - event
      - outcome
    * - ``core_rst_n`` low alone
-     - timebase, grant slot, capture, passes, report, CONFIG cleared; memories keep
-       contents; ``rpt_valid`` low; both FIFOs flushed; ``fab_in_ready`` low within three
-       fabric cycles until the flush is done; a message already started on ``fab_out`` is
-       finished; after the flush the fabric side drops input words through the next
-       ``fab_in_last`` if a packet had been cut
+     - timebase, grant slot, capture, passes, report, CONFIG and the count of dropped
+       messages cleared; memories keep contents; ``rpt_valid`` low; both FIFOs flushed;
+       ``fab_in_ready`` low within three fabric cycles until the flush is done; a message
+       already started on ``fab_out`` is finished; after the flush the fabric side drops
+       input words through the next ``fab_in_last`` if a packet had been cut
    * - ``fab_rst_n`` low alone
      - both FIFOs flushed; ``fab_in_ready`` and ``fab_out_valid`` low from the first
-       fabric edge; the sender is taken to restart on a header; a burst in progress goes
+       fabric edge; the sender is reset with it and holds ``fab_in_valid`` low from its
+       assertion; the sender is taken to restart on a header; a burst in progress goes
        on and its report is sent; its STATUS is dropped and counted
    * - a pulse on either reset shorter than a fabric cycle
      - same as a long one

@@ -45,9 +45,11 @@ Burst flow
 
 #. Grant. The MAC sends a GRANT packet with a burst tag, a start time and the initial CFO
    and SCO.
-#. Capture. The timebase counts ``chan_valid`` cycles from the end of the core reset. The
-   valid word whose timebase value equals the start time is sample 0, and it and the next
-   255 valid words are written to the eight sample memories at addresses 0 to 255.
+#. Capture. The timebase counts ``chan_valid`` cycles from the end of the core reset. A
+   valid word's timebase value is the count of valid words before it, so the first valid
+   word after a core reset has the value 0. The valid word whose timebase value equals the
+   start time is sample 0, and it and the next 255 valid words are written to the eight
+   sample memories at addresses 0 to 255.
 #. Passes. Pass 0 is the correlation pass and passes 1 to N are the Newton iterations
    (N from CONFIG). A pass has R = ceil(8/LANES) rounds of 256 cycles.
 #. Solver. After each pass p >= 1 the Newton solver updates both offsets.
@@ -55,7 +57,10 @@ Burst flow
    status message goes to the fabric.
 
 The CONFIG in force at the start of capture (iteration count and frequency indices) is
-the one that the burst uses. A later CONFIG applies from the next capture.
+the one that the burst uses. A later CONFIG applies from the next capture. A CONFIG whose
+last word is accepted at ``fab_in`` at least 32 valid words before a start time is in force
+at that capture, unless it waits behind a held REFLOAD. With less time, the capture may use
+this CONFIG or the one before it.
 
 Number formats
 --------------
@@ -342,8 +347,8 @@ moves when ``rpt_valid`` and ``rpt_ready`` are both high.
      - burst tag
    * - 0
      - 55:52
-     - flags: bit 52 singular (some update had det <= 0), bit 53 saturated (some offset
-       was clamped), bits 55:54 zero
+     - flags: bit 52 singular (some update had det <= a + d + 2|b|), bit 53 saturated
+       (some offset was clamped), bits 55:54 zero
    * - 0
      - 51:48
      - iteration count N
@@ -399,7 +404,7 @@ of CONFIG are N = 3 and f = -7, -5, -3, -1, 1, 3, 5, 7.
 Errors. A packet of another type, with a payload of the wrong length, or with a value out
 of range (an iteration count outside 1 to 7, a frequency index outside -15 to 15) is
 dropped whole and answered with one error message when its last word arrives. Reference
-words already written stay. The code of the first error that applies is sent: type, then
+words already written stay. A REFLOAD of more than 256 words writes its first 256. The code of the first error that applies is sent: type, then
 length, then range.
 
 GRANT. When a GRANT is complete, the difference ``D = start - timebase`` (signed 32-bit)
@@ -417,7 +422,8 @@ it wait in the input FIFO, so no capture can start during a load, and ``fab_in_r
 falls once the FIFO is full. A REFLOAD therefore never changes the reference of a burst
 in progress. With the FIFO empty when the header arrives, ``fab_in`` accepts the header
 and 17 more words before ``fab_in_ready`` stays low, since the first payload word waits in
-the parser's word register and 16 fill the FIFO.
+the parser's word register and 16 fill the FIFO. A REFLOAD without payload is held in the
+same way and answered with its length error when the hold ends.
 
 Passes of a captured burst start when its capture is complete and the previous report has
 been accepted whole. Capture of the next burst may go on meanwhile.
@@ -451,7 +457,8 @@ Messages to the fabric
    * -
      - 1
      - 31:0
-     - timebase when the message was formed
+     - the count of valid words before the cycle in which the burst's last report beat was
+       accepted
    * - ERROR
      - 0
      - 31:28
@@ -470,8 +477,10 @@ Messages to the fabric
      - header bits 7:0 (the tag for a GRANT)
 
 Unlisted bits are zero. A STATUS message is formed once the last report beat of its burst
-has been accepted. A message enters the output FIFO whole or not at all. One that finds
-too little room, or comes while the fabric domain is in reset or the FIFOs are being
+has been accepted. A message enters the output FIFO whole or not at all. The output FIFO
+holds 16 words, and the fabric output port holds one more message. The port sends a
+one-word message at most every second fabric cycle, and a two-word message at most every
+third. A message that finds too little room, or comes while the fabric domain is in reset or the FIFOs are being
 flushed, is dropped without stalling anything and counted in the next STATUS message.
 
 The composer writes one word a core cycle into the output FIFO, and a STATUS goes in as
@@ -499,7 +508,7 @@ Reset of one domain
   is under way. It then finishes the message from its own buffer, so ``fab_out_last`` is
   never lost to a core reset.
 * A core reset alone clears the timebase, the grant slot, capture, the passes, the
-  report and CONFIG. The memories keep their contents. ``rpt_valid`` is low and the input
+  report, CONFIG and the count of dropped messages. The memories keep their contents. ``rpt_valid`` is low and the input
   bus is ignored during the reset. Every clock gate is open while its domain is in reset,
   so that the synchronous reset reaches every register.
 * A fabric reset alone leaves a burst in progress alone, and its report still goes to the
