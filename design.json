@@ -71,7 +71,9 @@
       "+test=report_stall",
       "+test=refload",
       "+test=fullscale",
-      "+test=fifo_full"
+      "+test=fifo_full",
+      "+test=message_order",
+      "+test=message_rate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -410,3 +410,71 @@ there yet, so no fault after the ECO's reroute was looked for.
        while the margin stays below 11.96 ps.
      - run hold-margin
 
+
+Review of the message composer
+------------------------------
+
+The composer's serving order and the parser hold were reviewed against the requirements
+and the changed sections Control and packets and Messages to the fabric, with the RTL of
+the packet, capture and report units. The review worked the cases below through cycle by
+cycle in its own simulations, and proved by k-induction, on the packet and capture units
+with the FIFO counts and the flush left free and STATUS requests at least 13 cycles
+apart, that no source forms a message while its previous one still waits, and that every
+message formed is sent, dropped and counted, or still waiting. The same properties fail
+at once on the composer before the change. The review's simulations and proof are not
+part of the repository. It counted the worst GRANT decision behind a full input FIFO of
+one-word bad packets as 18 valid words plus at most 5 lost to other messages, against the
+specification's 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - CONFIG with N = 1, a GRANT 800 valid words ahead, then a REFLOAD held at its
+       header with twelve one-word packets of type 0 behind it. After the update the
+       twelve ERRORs are formed in consecutive cycles and the STATUS in the cycle of
+       ERROR 9. ERROR 9 waited through the STATUS's two cycles, so ERRORs 10 and 11
+       were dropped with 7 and 6 words free in the output FIFO, and the next STATUS
+       counted 2.
+     - major
+     - The serving order is overrun ERROR, grant ERROR, STATUS, parser ERROR, and a
+       parser ERROR that finds the previous one still waiting holds the parser. Drops
+       come only from the specification's rules.
+     - test=message_order (13 repetitions that place the STATUS at every point of the
+       run of ERRORs)
+   * - M2
+     - The same rule for a grant ERROR: parser ERRORs from a held backlog met a late,
+       early or busy grant ERROR with no STATUS near, and one parser ERROR was dropped.
+     - major
+     - as M1
+     - test=message_rate (backlog rounds, and an overrun against a grant ERROR over 15
+       alignments at the fabric rate)
+   * - M3
+     - A GRANT behind a held REFLOAD, accepted 100 valid words before its start, was
+       decided late after the hold ended. The specification promised an outcome for any
+       GRANT accepted 32 or more valid words ahead.
+     - major
+     - The specification says that a GRANT behind a held REFLOAD is decided when the
+       parser reaches it, against the timebase of that cycle. This behaviour is older
+       than the change.
+     - none in the bench; the review's simulation
+   * - M4
+     - The specification said that the parser takes no word while its last ERROR waits.
+       It is held only when a second ERROR is formed before the first is served, and
+       meanwhile takes a GRANT's words.
+     - minor
+     - The text now says so.
+     - the review's proof (a parser ERROR waits at most 4 cycles)
+   * - M5
+     - A STATUS formed one cycle before an overrun ERROR can now go out after it, and
+       the interface notes gave an order only for messages formed in the same cycle.
+     - minor
+     - The specification and interface notes say that a waiting message can be passed
+       by one of an earlier class formed after it.
+     - the bench's order window of 100 cycles, in every run

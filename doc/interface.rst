@@ -195,6 +195,8 @@ Where requests meet
    * - start time within 32 valid words of the timebase when the GRANT's last word is
        taken
      - not specified (may be late or armed)
+   * - GRANT behind a held REFLOAD
+     - decided when the parser reaches it, against the timebase of that cycle
    * - REFLOAD header while a grant is armed or a burst is in capture or passes
      - held at its header; packets behind it wait; ``fab_in_ready`` falls once the FIFO
        is full; it proceeds once the burst's last solver update is done and no grant is
@@ -212,6 +214,8 @@ Where requests meet
    * - two messages formed in the same cycle
      - the order between them is free; each is sent unless a drop rule of the specification
        (Messages to the fabric) applies
+   * - a message waiting for the composer and a later one of an earlier class
+     - the later one may go first (specification, Messages to the fabric)
 
 Resets
 ------

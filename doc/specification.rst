@@ -414,7 +414,8 @@ timebase reaches the start time the slot empties. If the sample memories then ho
 burst whose last solver update has not happened, the grant is rejected as an overrun and
 nothing is captured. Otherwise capture starts. The outcome of a start time that lies
 within 32 valid words of the timebase when the GRANT's last word is accepted at
-``fab_in`` is not specified.
+``fab_in`` is not specified. A GRANT that waits behind a held REFLOAD is decided when the
+parser reaches it, against the timebase of that cycle.
 
 REFLOAD. The parser holds a REFLOAD at its header, taking no payload word, while a grant is
 armed or a burst is between its capture start and its last solver update. Packets behind
@@ -485,10 +486,11 @@ flushed, is dropped without stalling anything and counted in the next STATUS mes
 
 The composer writes one word a core cycle into the output FIFO, and a STATUS goes in as
 two words in consecutive cycles. Messages formed together are served in the order overrun
-ERROR, grant ERROR, STATUS, parser ERROR. Overrun ERRORs are formed at least two cycles
-apart and grant ERRORs at least four, so each is served before its source forms the next.
-The parser takes no word while its last ERROR still waits, so it loses the cycles that the
-composer spends on the other sources.
+ERROR, grant ERROR, STATUS, parser ERROR, and a waiting message can be passed by one of an
+earlier class that is formed after it. Overrun ERRORs are formed at least two cycles apart
+and grant ERRORs at least four, so each is served before its source forms the next. A
+parser ERROR formed while the previous one still waits holds the parser, which then takes
+no word until the composer serves the waiting one.
 
 Reset of one domain
 -------------------

@@ -120,7 +120,7 @@ module bpp_packet (
   end
 
   // The parser takes a word in every cycle except while a REFLOAD waits at its header or
-  // its last message waits for the composer.
+  // a new message finds the last one still waiting for the composer.
   logic ref_free;
   logic parse_hold;
 

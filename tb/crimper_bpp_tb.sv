@@ -33,6 +33,7 @@ module crimper_bpp_tb;
   localparam int OUT_LATE    = 3;
   localparam int OUT_EARLY   = 4;
   localparam int OUT_ARMED   = 5;         // accepted, then cleared by a core reset
+  localparam int OUT_QUIET   = 6;         // the caller sets what it expects
 
   // error codes
   localparam int E_BUSY    = 1;
@@ -48,6 +49,7 @@ module crimper_bpp_tb;
   localparam int MODE_LOW    = 1;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_STALL  = 3;         // report only: ready falls after a number of beats
+  localparam int MODE_DELAY  = 4;         // report only: ready is held low for a number of cycles at beat 0
   localparam int CHAN_CONTINUOUS = 0;
   localparam int CHAN_GAPS       = 1;
   localparam int CHAN_HOLD       = 2;
@@ -154,6 +156,8 @@ module crimper_bpp_tb;
   longint fab_pos_count = 0;
   event   core_tick;
   event   fab_tick;
+  event   message_start;
+  event   message_done;
   logic [31:0] rng_core = 32'h1234_5671;
   logic [31:0] rng_fab = 32'h7654_3219;
 
@@ -184,6 +188,7 @@ module crimper_bpp_tb;
 
   int     rpt_mode = MODE_HIGH;
   int     rpt_stall_after = 0;
+  int     rpt_delay_left = 0;
   int     rpt_beat = 0;
   int     rpt_cur = -1;
   longint rpt_beats_total = 0;
@@ -213,6 +218,17 @@ module crimper_bpp_tb;
   longint fab_rst_fall_pos = 2;
   longint fab_flush_until = 0;            // core cycle until which a message may still meet a flush
   logic   fab_in_ready_low_seen = 1'b0;
+  logic   stamp_pops = 1'b0;
+  longint pop_tb [$];                     // timebase at each input word taken while stamp_pops is set
+
+  // timed GRANT, whose start word is written as it goes out
+  int     timed_state = 0;                // 0 none, 1 waiting, 2 start placed, 3 last word taken
+  longint timed_index = 0;                // input word number of its header
+  int     timed_tag = 0;
+  int     timed_case = 0;
+  int     timed_ahead = 0;
+  longint timed_start = 0;
+  longint timed_accept = 0;
 
   logic   fab_reset_event = 1'b0;
   logic   out_held = 1'b0;
@@ -221,6 +237,7 @@ module crimper_bpp_tb;
 
   int     fab_out_mode = MODE_HIGH;
   logic [31:0] out_words [$];
+  logic [31:0] received [$];              // first word of every message taken
   longint messages_received = 0;
   longint errors_received = 0;
   logic   out_drop_ok = 1'b0;
@@ -228,6 +245,7 @@ module crimper_bpp_tb;
   typedef struct packed {
     logic [3:0]  kind;
     logic [31:0] word;
+    logic [31:0] other;                   // a second allowed word, or zero
     logic [63:0] tb_lo;
     logic [15:0] epoch;
     logic [1:0]  cls;
@@ -318,6 +336,7 @@ module crimper_bpp_tb;
     message_t m;
     m.kind  = 4'h9;
     m.word  = {4'h9, 4'(code), 12'h000, ptype, low};
+    m.other = 32'h0;
     m.tb_lo = 0;
     m.epoch = 16'(tb_epoch);
     m.cls   = 2'(message_class());
@@ -329,11 +348,24 @@ module crimper_bpp_tb;
     message_t m;
     m.kind  = 4'h8;
     m.word  = {4'h8, 2'b00, flags, 8'h00, 8'h00, 8'(tag)};
+    m.other = 32'h0;
     m.tb_lo = (tb_count > TB_SLACK) ? 64'(tb_count - TB_SLACK) : 64'd0;
     m.epoch = 16'(tb_epoch);
     m.cls   = 2'(message_class());
     m.cycle = core_cycle;
     exp_q.push_back(m);
+  endfunction
+
+  // an ERROR whose code depends on which of two requests is seen first
+  function automatic void expect_either(int code, int other, logic [3:0] ptype, logic [7:0] low);
+    expect_error(code, ptype, low);
+    exp_q[exp_q.size() - 1].other = {4'h9, 4'(other), 12'h000, ptype, low};
+  endfunction
+
+  // Packets held behind a REFLOAD form their messages only when the hold ends, so their
+  // expected cycle is moved up to then for the order window.
+  function automatic void restamp_pending();
+    foreach (exp_q[i]) if (exp_q[i].cls == REQUIRED) exp_q[i].cycle = core_cycle;
   endfunction
 
   function automatic int required_pending();
@@ -356,6 +388,7 @@ module crimper_bpp_tb;
     int drops;
     message_t keep [$];
     w0 = out_words[0];
+    received.push_back(w0);
     messages_received++;
     check_count++;
     found = -1;
@@ -370,7 +403,8 @@ module crimper_bpp_tb;
       errors_received++;
       if (out_words.size() != 1) fail($sformatf("ERROR message of %0d words", out_words.size()));
       foreach (exp_q[i]) begin
-        if (found < 0 && exp_q[i].kind == 4'h9 && exp_q[i].word == w0) found = i;
+        if (found < 0 && exp_q[i].kind == 4'h9 && (exp_q[i].word == w0 || (exp_q[i].other != 0 && exp_q[i].other == w0)))
+          found = i;
       end
     end else begin
       fail($sformatf("message of unknown type, first word %08h", w0));
@@ -438,7 +472,8 @@ module crimper_bpp_tb;
     foreach (exp_q[i]) begin
       if (!(i == 0 && started)) exp_q[i].cls = 2'(MAY_LOSE);
     end
-    drops_lo = 0;   // the specification does not say whether a core reset clears the count
+    drops_lo = 0;   // a core reset clears the count
+    drops_hi = 0;
   endfunction
 
   always @(negedge core_rst_n) begin
@@ -584,6 +619,10 @@ module crimper_bpp_tb;
         rng_core = xorshift(rng_core);
         rpt_ready = rng_core[4];
       end
+      MODE_DELAY:  begin
+        rpt_ready = !(rpt_valid === 1'b1 && rpt_beat == 0 && rpt_delay_left > 0);
+        if (!rpt_ready) rpt_delay_left--;
+      end
       default:     rpt_ready = (rpt_beat < rpt_stall_after);
     endcase
 
@@ -700,6 +739,11 @@ module crimper_bpp_tb;
     if (!fab_presenting) begin
       rng_fab = xorshift(rng_fab);
       gap = fab_in_gaps && (rng_fab[12:11] == 2'b00);
+      // a timed start word waits for fab_in_ready, so that the cycle in which it is taken is known
+      if (fabq.size() != 0 && !gap && timed_state == 1 && fab_in_words == timed_index + 1) begin
+        if (fab_in_ready === 1'b1) place_timed_start();
+        else gap = 1'b1;
+      end
       if (fabq.size() != 0 && !gap) begin
         fab_presenting = 1'b1;
         fab_in_valid = 1'b1;
@@ -715,6 +759,11 @@ module crimper_bpp_tb;
       logic [32:0] entry;
       entry = fabq.pop_front();
       fab_in_mid = !entry[32];
+      if (stamp_pops) pop_tb.push_back(tb_count);
+      if (timed_state == 2 && fab_in_words == timed_index + 3) begin
+        timed_accept = tb_count;
+        timed_state = 3;
+      end
       fab_in_words++;
       fab_presenting = 1'b0;
     end
@@ -787,6 +836,37 @@ module crimper_bpp_tb;
         finish_now();
       end
     end
+  endtask
+
+  task automatic wait_report_start();
+    longint limit;
+    limit = core_cycle + 30000;
+    while (rpt_valid !== 1'b1) begin
+      @(core_tick);
+      if (core_cycle > limit) begin
+        fail("no report started");
+        finish_now();
+      end
+    end
+  endtask
+
+  function automatic string message_name(message_t m);
+    if (m.kind == 4'h8) return message_text(m);
+    return $sformatf("ERROR %08h (code %0d, type %0h, low byte %02h)", m.word, m.word[27:24], m.word[11:8], m.word[7:0]);
+  endfunction
+
+  // Each message still missing is named and then forgotten, so that the run goes on and
+  // the next STATUS is still held to a dropped count of zero.
+  task automatic settle_messages(string label, int cycles);
+    longint limit;
+    message_t keep [$];
+    limit = core_cycle + cycles;
+    while (required_pending() != 0 && core_cycle < limit) @(core_tick);
+    foreach (exp_q[i]) begin
+      if (exp_q[i].cls == REQUIRED) fail($sformatf("%s: %s never reached fab_out", label, message_name(exp_q[i])));
+      else keep.push_back(exp_q[i]);
+    end
+    exp_q = keep;
   endtask
 
   // RESETS
@@ -909,8 +989,31 @@ module crimper_bpp_tb;
       OUT_BUSY:    expect_error(E_BUSY, 4'h1, 8'(tag));
       OUT_LATE:    expect_error(E_LATE, 4'h1, 8'(tag));
       OUT_EARLY:   expect_error(E_EARLY, 4'h1, 8'(tag));
+      OUT_QUIET:   ;
       default:     tag_state[tag] = ST_ARMED;
     endcase
+  endfunction
+
+  // The start word is written only as it goes out, so that the start time lies a given
+  // number of valid words after the timebase at which the last word is taken.
+  function automatic void timed_grant(int tag, int c, int ahead);
+    timed_index = fab_in_words + fabq.size();
+    timed_state = 1;
+    timed_tag = tag;
+    timed_case = c;
+    timed_ahead = ahead;
+    tag_state[tag] = ST_ARMED;
+    tag_case[tag] = c;
+    grant(tag, c, 0, OUT_QUIET);
+  endfunction
+
+  // The start word and the two words behind it should be taken on consecutive fabric
+  // cycles, in which the timebase moves by four. The run checks that they were.
+  function automatic void place_timed_start();
+    timed_start = tb_count + 4 + timed_ahead;
+    fabq[0] = {fabq[0][32], timed_start[31:0]};
+    open_window(timed_start, case_set(timed_case), timed_tag, 1);
+    timed_state = 2;
   endfunction
 
   function automatic longint burst(int tag, int c, int lead);
@@ -1445,6 +1548,286 @@ module crimper_bpp_tb;
     finish_test();
   endtask
 
+  // MESSAGE RUNS
+  // These runs start from their own initial block, so that Verilator builds them in a
+  // function and a file of their own. The compile time of the main block grows faster than
+  // its size. Their loop bounds are variables, because Verilator unrolls a loop with a
+  // constant bound and copies every helper called in it into each pass.
+  task automatic test_message_order();
+    int payload [$] = '{2, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 1, 1};
+    int delay [$]   = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 2};
+    int packets = 12;
+    int tag;
+    int base;
+    int first;
+    int seen;
+    int next;
+    int after;
+    int after_low;
+    int after_high;
+    logic [31:0] word;
+    start_up(R_MAIN);
+    config_case(C_N1_0);
+    tick(100);
+    after_low = 99;
+    after_high = -1;
+
+    // The STATUS of each burst is formed while the parser works off twelve one-word packets
+    // queued behind a held REFLOAD. The REFLOAD length moves the packets and the report delay
+    // moves the STATUS, so that the two meet at every place in the run of ERRORs.
+    for (int r = 0; r < payload.size(); r++) begin
+      tag = r + 1;
+      base = 16 * r;
+      first = received.size();
+      rpt_mode = (delay[r] > 0) ? MODE_DELAY : MODE_HIGH;
+      rpt_delay_left = delay[r];
+      void'(burst(tag, C_N1_0 + r % 4, 800));
+      tick(60);
+      refload(8'(base), R_MAIN, payload[r]);
+      for (int i = 0; i < packets; i++) bad_type(4'h0, 8'(base + i), 0);
+      wait_report_start();
+      restamp_pending();
+      wait_reported(tag);
+      settle_messages($sformatf("repetition %0d", r), 500);
+
+      // ERRORs in order, and the place of the STATUS among them
+      seen = 0;
+      next = 0;
+      after = -1;
+      for (int i = first; i < received.size(); i++) begin
+        word = received[i];
+        if (word[31:28] == 4'h9 && int'(word[7:0]) >= base && int'(word[7:0]) < base + packets) begin
+          if (int'(word[7:0]) - base < next)
+            fail($sformatf("repetition %0d: ERROR %08h came out of order", r, word));
+          next = int'(word[7:0]) - base + 1;
+          seen++;
+        end
+        if (word[31:28] == 4'h8 && word[7:0] == 8'(tag)) after = seen;
+      end
+      info($sformatf("repetition %0d: REFLOAD of %0d words, report held %0d cycles, %0d of %0d ERRORs, STATUS %02h after %0d of them",
+                     r, payload[r], delay[r], seen, packets, tag, after));
+      if (after >= 0 && after < after_low) after_low = after;
+      if (after > after_high) after_high = after;
+    end
+
+    // the next STATUS counts what the last repetition dropped
+    rpt_mode = MODE_HIGH;
+    void'(burst(8'h20, C_N1_0, 800));
+    finish_test();
+    $display("FIGURE order_repetitions %0d", payload.size());
+    $display("FIGURE order_messages %0d", messages_received);
+    $display("FIGURE status_after_errors_least %0d", after_low);
+    $display("FIGURE status_after_errors_most %0d", after_high);
+  endtask
+
+  // An overrun and a GRANT ERROR meet among one-word packets sent on every fabric cycle.
+  // Word p of the stream is taken at timebase t0 + 2(p + 1), and the overrunning start time
+  // lies delta valid words after the timebase at which the erring GRANT's last word is taken.
+  task automatic overrun_alignment(int index, int delta);
+    longint t0;
+    longint overrun_at;
+    int first;
+    int over_tag;
+    int other_tag;
+    int other_code;
+    int code;
+    int place;
+    int words = 10;
+    logic [31:0] word;
+    over_tag = 8'h40 + index;
+    other_tag = 8'h60 + index;
+    other_code = (index % 2 == 0) ? E_LATE : E_EARLY;
+    wait_fab_idle();
+    wait_messages();
+    first = received.size();
+    @(fab_tick);
+    t0 = tb_count;
+    pop_tb.delete();
+    stamp_pops = 1'b1;
+    overrun_at = t0 + 44 + delta;
+    grant(over_tag, C_D0, overrun_at, OUT_OVERRUN);
+    repeat (2) config_case(C_D0);
+
+    // busy while the overrunning grant is armed, late or early once its slot has emptied
+    for (int i = 0; i < words; i++) begin
+      if (i == 6) begin
+        grant(other_tag, C_D0, (other_code == E_LATE) ? t0 - 1000 : t0 + 64'h0100_0000 + 1000, OUT_QUIET);
+        expect_either(E_BUSY, other_code, 4'h1, 8'(other_tag));
+      end else begin
+        bad_type(4'h7, 8'(16 * index + i), 0);
+      end
+    end
+    wait_fab_idle();
+    stamp_pops = 1'b0;
+    if (pop_tb.size() != 25 || pop_tb[3] != t0 + 8 || pop_tb[21] != t0 + 44)
+      fail($sformatf("bench: alignment %0d was not taken one word per fabric cycle", index));
+    wait_tb(overrun_at + 1);
+    wait_messages();
+
+    code = -1;
+    place = -1;
+    for (int i = first; i < received.size(); i++) begin
+      word = received[i];
+      if (word[31:28] == 4'h9 && word[7:0] == 8'(other_tag) && word[11:8] == 4'h1) code = int'(word[27:24]);
+      if (word[31:28] == 4'h9 && word[7:0] == 8'(over_tag) && word[27:24] == 4'(E_OVERRUN)) place = i - first;
+    end
+    info($sformatf("alignment %0d: overrun %0d words after GRANT %02h, which was answered with code %0d; overrun is message %0d of %0d",
+                   index, delta, other_tag, code, place, received.size() - first));
+  endtask
+
+  // The first 17 words behind a held REFLOAD header wait in the input FIFO and are parsed
+  // one each core cycle once the hold ends. Even rounds place late and early GRANTs among
+  // one-word packets, with the timed GRANT right behind them, and odd rounds a busy GRANT.
+  task automatic backlog_round(int index, int delay);
+    localparam int ONE_WORD = 0;
+    localparam int LATE     = 1;
+    localparam int EARLY    = 2;
+    localparam int ARMED    = 3;
+    localparam int BUSY     = 4;
+    localparam int TIMED    = 5;
+    localparam int NONE     = 6;
+    int even_layout [$] = '{ONE_WORD, ONE_WORD, LATE, ONE_WORD, EARLY, ONE_WORD, ONE_WORD, ONE_WORD,
+                             ONE_WORD, ONE_WORD, TIMED, ONE_WORD, ONE_WORD, ONE_WORD, ONE_WORD};
+    int odd_layout [$]  = '{ARMED, ONE_WORD, ONE_WORD, BUSY, ONE_WORD, ONE_WORD, ONE_WORD, ONE_WORD,
+                             ONE_WORD, ONE_WORD, ONE_WORD, ONE_WORD, ONE_WORD, ONE_WORD, NONE};
+    int kind;
+    int tag;
+    int next_tag;
+    int base;
+    int packets;
+    int first;
+    int rounds;
+    int outcome;
+    int follow_tag;
+    longint start;
+    longint done_by;
+    string label;
+    tag = 1 + 8 * index;
+    base = 32 * index;
+    rounds = (8 + lanes - 1) / lanes;
+    first = received.size();
+    label = $sformatf("backlog round %0d, %s GRANTs, report held %0d cycles", index,
+                      (index % 2 == 0) ? "late and early" : "armed and busy", delay);
+    rpt_mode = (delay > 0) ? MODE_DELAY : MODE_HIGH;
+    rpt_delay_left = delay;
+    start = burst(tag, C_N1_0 + index % 4, 800);
+    // past the last solver update of an N = 1 burst
+    done_by = start + 256 + 2 * rounds * 256 + 200;
+    tick(60);
+    refload(8'(base), R_MAIN, 1);
+
+    next_tag = tag + 1;
+    packets = 0;
+    follow_tag = 0;
+    for (int p = 0; p < even_layout.size(); p++) begin
+      kind = (index % 2 == 0) ? even_layout[p] : odd_layout[p];
+      outcome = -1;
+      case (kind)
+        ONE_WORD: begin
+          bad_type(4'h0, 8'(base + packets), 0);
+          packets++;
+        end
+        TIMED: begin
+          follow_tag = next_tag;
+          timed_grant(next_tag, C_N1_0 + 2, 32);
+          next_tag++;
+        end
+        LATE: begin
+          start = tb_count - 500;
+          outcome = OUT_LATE;
+        end
+        EARLY: begin
+          start = tb_count + 64'h0100_0000 + 100000;
+          outcome = OUT_EARLY;
+        end
+        ARMED: begin
+          start = done_by + 400;
+          outcome = OUT_CAPTURE;
+          follow_tag = next_tag;
+        end
+        BUSY: begin
+          start = done_by + 800;
+          outcome = OUT_BUSY;
+        end
+        default: ;
+      endcase
+      if (outcome >= 0) begin
+        grant(next_tag, C_N1_0, start, outcome);
+        next_tag++;
+      end
+    end
+
+    // With the report held, the backlog is checked before its STATUS is due.
+    wait_report_start();
+    restamp_pending();
+    if (delay > 0) settle_messages(label, delay - 20);
+    wait_reported(tag);
+    if (delay == 0) settle_messages(label, 500);
+    info($sformatf("%s: %0d messages", label, received.size() - first));
+
+    wait_reported(follow_tag);
+    if (timed_state != 0) begin
+      if (timed_state != 3) fail("bench: the timed GRANT was not sent");
+      else if (timed_start - timed_accept != 32)
+        fail($sformatf("bench: GRANT %02h was taken %0d valid words before its start time, not 32",
+                       timed_tag, timed_start - timed_accept));
+      info($sformatf("GRANT %02h taken behind the backlog at timebase %0d, start time %0d", timed_tag, timed_accept, timed_start));
+      timed_state = 0;
+    end
+    rpt_mode = MODE_HIGH;
+  endtask
+
+  task automatic test_message_rate();
+    int alignments = 15;
+    int first_offset = -2;
+    int rounds;
+    int index;
+    int tag;
+    longint start;
+    longint busy_until;
+    start_up(R_MAIN);
+    rounds = (8 + lanes - 1) / lanes;
+    config_case(C_N1_0);
+    tick(100);
+
+    // GRANT ERRORS IN A BACKLOG
+    // A report held for 200 cycles takes the STATUS out of the way, so that the GRANT
+    // ERRORs alone meet the parser.
+    for (int round = 0; round < 4; round++) backlog_round(round, (round < 2) ? 0 : 200);
+
+    // OVERRUNS AT THE FABRIC RATE
+    // The passes alone keep the sample memories busy until busy_until, so every overrun of
+    // an alignment started well before then meets a burst ahead of its last solver update.
+    config_case(C_D0);
+    tick(100);
+    index = 0;
+    tag = 8'h30;
+    while (index < alignments) begin
+      start = burst(tag, C_D0 + (tag % 5), 600);
+      busy_until = start + 256 + 4 * rounds * 256;
+      wait_tb(start + 20);
+      while (index < alignments && tb_count + 150 < busy_until) begin
+        overrun_alignment(index, first_offset + index);
+        index++;
+      end
+      wait_reported(tag);
+      tag++;
+    end
+    finish_test();
+    $display("FIGURE rate_messages %0d", messages_received);
+    $display("FIGURE backlog_rounds 4");
+    $display("FIGURE overrun_offset_first %0d", first_offset);
+    $display("FIGURE overrun_offset_last %0d", first_offset + alignments - 1);
+    $display("FIGURE timed_grant_lead %0d", timed_start - timed_accept);
+  endtask
+
+  initial begin
+    @(message_start);
+    if (test_name == "message_order") test_message_order();
+    else test_message_rate();
+    -> message_done;
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -1516,6 +1899,10 @@ module crimper_bpp_tb;
       "refload":      test_refload();
       "fullscale":    test_fullscale();
       "fifo_full":    test_fifo_full();
+      "message_order", "message_rate": begin
+        -> message_start;
+        @(message_done);
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_now();
