@@ -254,6 +254,22 @@ estimate_parasitics -placement
 set ::scan_window 4        ;# groups looked ahead
 set ::scan_rise_cost 1.0   ;# um of wire per ps of later arrival
 
+# Input pins and output ports on a net.
+proc net_sinks { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc is_scan_flop { inst } {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -339,12 +355,22 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-  # Tail: the pin that takes the last flop's output towards scan_out.
+  # Tail: the pin that takes the last flop's output towards scan_out. Repair can
+  # hang functional loads on the port's net behind a buffer of the old last
+  # flop, so the tail moves back through a buffer only while the net it drives
+  # serves the tail alone, and those loads stay with the old flop.
   set tail $scan_out
+  set shared 0
   set net [$scan_out getNet]
   while { [set driver [net_driver $net]] ne "NULL" && ![is_scan_flop $driver] } {
-    set tail [$driver findITerm A]
-    set net [$tail getNet]
+    if { [net_sinks $net] != 1 } {
+      set shared 1
+    }
+    set input [$driver findITerm A]
+    if { !$shared } {
+      set tail $input
+    }
+    set net [$input getNet]
   }
   if { $driver eq "NULL" } {
     utl::error FLW 940 "scan_out\[$chain\] is not driven by a scan flop"
@@ -382,7 +408,12 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
     set net [[$inst findITerm QN] getNet]
   }
   if { [$tail getNet] ne $net } {
+    # A port net left with functional loads alone keeps no port's name.
+    set old [$tail getNet]
     $tail disconnect
+    if { $tail eq $scan_out && [$old getName] eq [$scan_out getName] } {
+      $old rename "scan_out_${chain}_loads"
+    }
     $tail connect $net
   }
 
