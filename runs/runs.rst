@@ -508,6 +508,19 @@ without macros. A run that decided something has a record beside this file.
      -
      - 12,338 at global routing
      - `hold-a`_
+   * - composer-a
+     - a47b634
+     - the repaired message composer from synthesis to sign-off: no overflow, 0 DRC
+       after routing, 10 hold buffers at memory pins in the ECO; sign-off failed
+       equivalence, because the scan reorder moved a functional load of lane 1 with
+       chain 3's tail
+     - +24.4
+     -
+     - +2.6
+     - 0
+     - 0
+     - 12,201
+     - `composer-a`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -541,12 +554,18 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _drc-draws: drc-draws.rst
 .. _hold-margin: hold-margin.rst
 .. _hold-a: hold-a.rst
+.. _composer-a: composer-a.rst
+.. _composer-b: composer-b.rst
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit bfcf8be (LANES = 3); no file under ``rtl/`` has changed
-since. The three-lane synthesis of ``synth-l3`` gives 10,954 um2 of standard cells
+The RTL was frozen at commit bfcf8be (LANES = 3). The only change since is the message
+composer of commit a47b634, for a failing case in which ERRORs were dropped while the
+output FIFO had room (Crimper-BPP design review, section Review of the message
+composer, rows M1 and M2), and a comment in it in ff6b355.
+It added 269 synthesized cells (83,388 in run composer-a against release 1.0's 83,119),
+and the outline stays. The three-lane synthesis of ``synth-l3`` gives 10,954 um2 of standard cells
 before scan and 11,668 um2 with every flop at its scan size. With the nine memories
 (3,160 um2) at 54% utilization and 1.2:1 on the die, that is a die of 186.948 x 155.790 um
 (core 182.628 x 151.470 um), which ``flow/config.mk`` fixes since run ``floor-l3``. From

@@ -14,23 +14,18 @@ along the south edge, lanes in green, yellow and cyan, reduction red, solver dar
 packet unit and FIFOs blue, capture and memory read registers purple. The picture is
 written by `flow/image.tcl` from that run's ECO database.
 
-**Status: release 1.0 is commit 3c1d30a, signed off in run `release-f`.** A fresh clone
-of that commit ran `make signoff` unattended and alone in 2 h 4 min and ended with
-SIGNOFF PASS in both modes at every corner, the committed views equal to the ones it
-built (`rebuilt`), and every own check passing. `signoff run --release` then passed on
-the same database, and a `--record` run wrote `runs/signoff.csv` again, unchanged (run
-record `release-f`). Its canonical global-route, routed, final and ECO databases are
-equal in bytes to those of runs `release-d` and `release-e`. Commit 85440fe keeps the
-block's routing layer range (signal M2 to M7, clock M4 to M7) through the canonical
-global-route database, which had lost it, so that the detailed router had been allowed
-every layer up to Pad (run record `canonical-c`). A fresh clone of 85440fe ran `make
-signoff` unattended and alone in 1 h 57 min with SIGNOFF PASS and every own check, then
-`--release` with SIGNOFF PASS (run `release-g`): its routed, final and ECO databases
-write the same DEF as release 1.0's, and its views equal release 1.0's but for the dates
-in the GDS and SPEF. The other commits after 3c1d30a change only documents, run records,
-the layout picture, comments in the flow configuration and the pin placement script,
-and a check of the available memory at the start of `make signoff`. RTL freeze is at commit bfcf8be, with 11,668
-um2 of standard cells at scan size.
+**Status: release 1.0 is commit 3c1d30a, signed off in run `release-f`, and it is the
+last signed-off database.** Since then the RTL has one change: the message composer no
+longer drops a message while the output FIFO has room (commit a47b634, bench runs
+`message_order` and `message_rate`, which fail on release 1.0's composer). With it the
+flow repairs hold at the clock tree stage to a measured 7.04 ps margin and the ECO stage
+repairs and checks hold after routing (run record `hold-margin`). The first run of that
+RTL and flow from synthesis (`composer-a`) routed clean and passed timing, LVS and DRC,
+but sign-off failed equivalence, because the scan reorder after the clock tree moved a
+functional load of lane 1 along with a chain's tail. Commit fc38322 mends the reorder,
+and run `composer-b` (the flow from the clock tree stage on composer-a's placement) is
+under way and not yet signed off. The committed views, the figures below and
+`runs/signoff.csv` are release 1.0's until it is.
 
 ## Targets and results
 
@@ -75,7 +70,8 @@ Closed:
   notes and the review table (`doc/`).
 - Bit-exact reference model with its tests, full-size RTL of every unit with LANES set to
   3 from the first synthesis, and RTL freeze.
-- Self-checking testbench with ten runs, passing at three lanes and on a four-lane copy;
+- Self-checking testbench with twelve runs, passing at three lanes (the workload and
+  full-scale runs also on a four-lane copy);
   the four-state reset simulation and the scan shift simulation.
 - Constraints by mode, with a written reason for every exception.
 - The flow from RTL to GDS on the designed floorplan, with the die at 1.2:1 (`floor-l3`),
@@ -99,7 +95,11 @@ Closed:
   (`[[rebuilt]]`). The timing models list each pin's arcs in order of their text, since
   the model writer's order varied between runs (`release-e`).
 - The accumulator loop, lane products and lane fan-in are reported at SS, TT and FF.
-- The review of the floorplan, clock tree and scan changes (Crimper-BPP design review).
+- The review of the floorplan, clock tree and scan changes, and of the message composer
+  (Crimper-BPP design review).
+- Messages to the fabric are dropped only for lack of room, a fabric reset or a flush
+  (commit a47b634). Bench runs `message_order` and `message_rate` fail on the composer
+  before the change and pass on it (run record `composer-a`).
 
 Open:
 
@@ -135,25 +135,17 @@ Open:
 - The memory row stays packed from the west edge with the reference memory fourth of
   nine: a row spread under the lanes with the reference memory on the centre line gave
   more wire and twice the overflowed tiles for no gain (`floor-l3`).
-- Release 1.1 (hold buffers) is in progress and not yet signed off. Run `hold-margin`
-  measured the hold slack that the placement estimate loses by routing, by endpoint
-  class, and the clock tree stage now repairs to 7.04 ps instead of 20 ps. The ECO stage
-  repairs what misses after routing and then checks both modes at SS and FF on a fresh
-  extraction (`make eco-check`). Release 1.0's figures above still stand until a release
-  run of the new flow passes. The ECO's repair reads the functional constraints only,
-  which time the scan inputs too: the shift constraints can't be read after them in one
-  OpenROAD session, so shift is judged by the check and by sign-off. The first run of the
-  new flow (`hold-a`, on `hold-margin`'s placement, not a fresh clone) left 1,673 hold
-  buffers of 122.0 um2 in the routed database, against 8,856 of 645.6 um2, and no
-  endpoint below the ECO's 2 ps after routing. Its ECO check first failed 13 shift port
-  paths that sign-off passed, because the check took the port delays' reference from
-  the ungated registers only; corrected, it passed on the same database with sign-off's
-  worst hold of 2.6 ps at FF. Sign-off's slack, LVS, equivalence and bench checks passed
-  on that database, with cell area 12,205.9 um2 (12,729.5 in release 1.0), power 63.01
-  mW (63.42) and hold +2.6 ps at FF; `rebuilt` and `record` failed against release 1.0's
-  committed views and `runs/signoff.csv` (run record `hold-a`). Release 1.1 still needs
-  its views and `runs/signoff.csv` renewed, and then a fresh clone's `make signoff` and
-  `--release`.
+- The hold flow after release 1.0 (run records `hold-margin` and `hold-a`): the clock
+  tree stage repairs hold to 7.04 ps, the 99th percentile of what functional endpoints
+  lost from that stage to routing at FF, and the ECO stage repairs what still misses on
+  the routed database and checks both modes at SS and FF on a fresh extraction (`make
+  eco-check`). The ECO's repair reads the functional constraints only, which time the
+  scan inputs too, so shift is judged by the check and by sign-off. Memory paths get no
+  margin of their own at the clock tree stage; in `composer-a` ten memory write-data
+  pins missed after routing (worst -7.97 ps) and the ECO repaired them. There is no
+  second ECO repair round: a miss in the check fails the stage.
+- Run `composer-b` is not finished, so the current RTL and flow are not signed off, and
+  no fresh clone has run `make signoff` on them.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
 - Mutants: with the default seed one survivor lies outside what the specification
