@@ -1130,6 +1130,10 @@ The block is full scan.
   that costs least in wire plus 1 um for every ps by which that group's first flop is
   clocked after the flop before it. A link from an early leaf to a late one is then
   rare. The list of chains in the results is rewritten in this order.
+* Placement repair can put a buffer after a chain's last flop and hang functional loads
+  on the net that the buffer drives towards ``scan_out``. When the chain is ordered
+  again, only the path that serves ``scan_out`` alone moves to the new last flop, and
+  those loads stay with the flop that drove them.
 * In run ``cts-order`` the new order alone cut the hold buffers of the clock tree stage
   from 10,642 to 8,489. The routed database of run ``rebuild-l3`` holds 8,794 hold
   buffers, against 10,864 in run ``clean-l3``. Run ``release-f`` added 8,687 at the clock

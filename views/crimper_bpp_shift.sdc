@@ -32,20 +32,20 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # CORE CLOCK PORTS
-# Mean core_clk arrival at the registers: SS 227.2 ps, TT 177.8 ps, FF 152.7 ps.
+# Mean core_clk arrival at the registers: SS 231.1 ps, TT 179.0 ps, FF 151.8 ps.
 # The port delays below add the SS figure to each input budget and take it from each output budget.
 
 # channelizer
 set channel_inputs [get_ports {chan_valid chan_data*}]
-set_input_delay -clock core_clk -max 4227.2 $channel_inputs
-set_input_delay -clock core_clk -min 227.2 $channel_inputs
+set_input_delay -clock core_clk -max 4231.1 $channel_inputs
+set_input_delay -clock core_clk -min 231.1 $channel_inputs
 
 # report
 set report_outputs [get_ports {rpt_valid rpt_last rpt_data*}]
-set_output_delay -clock core_clk -max 3772.8 $report_outputs
-set_output_delay -clock core_clk -min -227.2 $report_outputs
-set_input_delay -clock core_clk -max 4227.2 [get_ports rpt_ready]
-set_input_delay -clock core_clk -min 227.2 [get_ports rpt_ready]
+set_output_delay -clock core_clk -max 3768.9 $report_outputs
+set_output_delay -clock core_clk -min -231.1 $report_outputs
+set_input_delay -clock core_clk -max 4231.1 [get_ports rpt_ready]
+set_input_delay -clock core_clk -min 231.1 [get_ports rpt_ready]
 
 # scan chains 0 to 14
 set scan_inputs {}
@@ -54,28 +54,28 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock core_clk -max 4227.2 $scan_inputs
-set_input_delay -clock core_clk -min 227.2 $scan_inputs
-set_output_delay -clock core_clk -max 3772.8 $scan_outputs
-set_output_delay -clock core_clk -min -227.2 $scan_outputs
+set_input_delay -clock core_clk -max 4231.1 $scan_inputs
+set_input_delay -clock core_clk -min 231.1 $scan_inputs
+set_output_delay -clock core_clk -max 3768.9 $scan_outputs
+set_output_delay -clock core_clk -min -231.1 $scan_outputs
 
 # FABRIC CLOCK PORTS
-# Mean fab_clk arrival at the registers: SS 132.3 ps, TT 102.3 ps, FF 86.8 ps.
+# Mean fab_clk arrival at the registers: SS 123.2 ps, TT 95.7 ps, FF 81.3 ps.
 # The port delays below add the SS figure to each input budget and take it from each output budget.
 
 # fabric streams
 set fabric_inputs [get_ports {fab_in_valid fab_in_last fab_in_data* fab_out_ready}]
-set_input_delay -clock fab_clk -max 4132.3 $fabric_inputs
-set_input_delay -clock fab_clk -min 132.3 $fabric_inputs
+set_input_delay -clock fab_clk -max 4123.2 $fabric_inputs
+set_input_delay -clock fab_clk -min 123.2 $fabric_inputs
 set fabric_outputs [get_ports {fab_in_ready fab_out_valid fab_out_last fab_out_data*}]
-set_output_delay -clock fab_clk -max 3867.7 $fabric_outputs
-set_output_delay -clock fab_clk -min -132.3 $fabric_outputs
+set_output_delay -clock fab_clk -max 3876.8 $fabric_outputs
+set_output_delay -clock fab_clk -min -123.2 $fabric_outputs
 
 # scan chain 15
-set_input_delay -clock fab_clk -max 4132.3 [get_ports {scan_in[15]}]
-set_input_delay -clock fab_clk -min 132.3 [get_ports {scan_in[15]}]
-set_output_delay -clock fab_clk -max 3867.7 [get_ports {scan_out[15]}]
-set_output_delay -clock fab_clk -min -132.3 [get_ports {scan_out[15]}]
+set_input_delay -clock fab_clk -max 4123.2 [get_ports {scan_in[15]}]
+set_input_delay -clock fab_clk -min 123.2 [get_ports {scan_in[15]}]
+set_output_delay -clock fab_clk -max 3876.8 [get_ports {scan_out[15]}]
+set_output_delay -clock fab_clk -min -123.2 [get_ports {scan_out[15]}]
 
 # RESETS
 set resets [get_ports {core_rst_n fab_rst_n}]
