@@ -988,10 +988,10 @@ total.
 
 * The memories' Liberty gives 1.345 pJ for each clock edge, rise and fall, so 2.69 mW
   while a memory is clocked at 1.0 GHz, and 0.013 pJ for each transition of a signal pin.
-  Sign-off adds 1.5 mW for each memory. In run ``release-f`` the nine memories drew
+  Sign-off adds 1.5 mW for each memory. In run ``composer-b`` the nine memories drew
   38.9 mW together. The Liberty is a typical view, so these are estimates.
 * The logic's power comes from the activity of the workload run on the final netlist. In
-  run ``release-f`` the block drew 63.4 mW at SS, 24.5 mW of it outside the memories.
+  run ``composer-b`` the block drew 62.8 mW at SS, 23.9 mW of it outside the memories.
 
 The static drop is held to 3% of the supply on each rail at SS, which is 18.9 mV of the
 0.63 V on VDD and on VSS separately.
@@ -1006,6 +1006,7 @@ they raised the SLVT share from 10.2% to 11.4% of the cells, against the 25% cap
 took 54 ps (14%) off the insertion delay at SS, on estimated parasitics. The share was
 11.6% in run ``release-f``, where the clock nets are driven by 1,184 SLVT cells: 655
 gate copies, the two port buffers, and 527 buffers of the tree, the leaves and the trim.
+In run ``composer-b``, with about 7,000 fewer hold buffers, it was 14.2%.
 
 * The tree builder would give the memories a macro tree of their own, clocked well ahead
   of the registers around them. Their clock pins are therefore taken off the net before
@@ -1039,9 +1040,9 @@ gate copies, the two port buffers, and 527 buffers of the tree, the leaves and t
 * The insertion delay is held to 350 ps and the skew to 80 ps over every sink, memories
   included, at SS and at FF. With that skew every register, and so every port register,
   is within 80 ps of the mean arrival that the port budgets count from. The tree aims at
-  320 ps of insertion delay and 70 ps of skew at SS. In run ``release-f`` the routed
-  tree, on extracted parasitics, gave 273.7 ps and 63.4 ps at SS, and 188.0 ps and
-  53.5 ps at FF. The memories' clock pins rest on their typical-only view, so these
+  320 ps of insertion delay and 70 ps of skew at SS. In run ``composer-b`` the routed
+  tree, on extracted parasitics, gave 266.2 ps and 59.4 ps at SS, and 176.9 ps and
+  43.8 ps at FF. The memories' clock pins rest on their typical-only view, so these
   figures are estimates.
 * After the tree the constraints are read again with propagated clocks, the scan chains
   are ordered again and their ports buffered (section Scan), and timing is repaired at
@@ -1137,7 +1138,7 @@ The block is full scan.
 * In run ``cts-order`` the new order alone cut the hold buffers of the clock tree stage
   from 10,642 to 8,489. The routed database of run ``rebuild-l3`` holds 8,794 hold
   buffers, against 10,864 in run ``clean-l3``. Run ``release-f`` added 8,687 at the clock
-  tree stage.
+  tree stage, and run ``composer-b``, with the measured hold margin, 1,572.
 * After the second ordering every scan port without a buffer of its own gets a
   ``BUFx4f`` beside its pin, so that a ``scan_in`` port drives only the buffer's input
   and a ``scan_out`` port is driven only by the buffer's output.

@@ -521,6 +521,18 @@ without macros. A run that decided something has a record beside this file.
      - 0
      - 12,201
      - `composer-a`_
+   * - composer-b
+     - fc38322
+     - the mended scan reorder, from the clock tree stage on composer-a's placement at
+       14 threads: 8 hold buffers at memory pins in the ECO; SIGNOFF PASS with every own
+       check at 693a4c1
+     - +20.3
+     -
+     - +2.7
+     - 0
+     - 0
+     - 12,201
+     - `composer-b`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.

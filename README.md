@@ -7,57 +7,62 @@ a correlation pass and Newton iterations, and reports them to the equalizer befo
 burst ends. This repository holds one flat ASAP7 block, `crimper_bpp`, with a 1.0 GHz core
 clock, three processing lanes and nine `fakeram7_256x32` memories.
 
-![Routed three-lane design](doc/images/crimper_bpp_release_f.png)
+![Routed three-lane design](doc/images/crimper_bpp_composer_b.png)
 
-The routed database of release 1.0 (run `release-f`, commit 3c1d30a): the memory row
-along the south edge, lanes in green, yellow and cyan, reduction red, solver dark green,
-packet unit and FIFOs blue, capture and memory read registers purple. The picture is
-written by `flow/image.tcl` from that run's ECO database.
+The routed database of run `composer-b`: the memory row along the south edge, lanes in
+green, yellow and cyan, reduction red, solver dark green, packet unit and FIFOs blue,
+capture and memory read registers purple. The picture is written by `flow/image.tcl`
+from that run's ECO database.
 
-**Status: release 1.0 is commit 3c1d30a, signed off in run `release-f`, and it is the
-last signed-off database.** Since then the RTL has one change: the message composer no
-longer drops a message while the output FIFO has room (commit a47b634, bench runs
-`message_order` and `message_rate`, which fail on release 1.0's composer). With it the
-flow repairs hold at the clock tree stage to a measured 7.04 ps margin and the ECO stage
-repairs and checks hold after routing (run record `hold-margin`). The first run of that
-RTL and flow from synthesis (`composer-a`) routed clean and passed timing, LVS and DRC,
-but sign-off failed equivalence, because the scan reorder after the clock tree moved a
-functional load of lane 1 along with a chain's tail. Commit fc38322 mends the reorder,
-and run `composer-b` (the flow from the clock tree stage on composer-a's placement) is
-under way and not yet signed off. The committed views, the figures below and
-`runs/signoff.csv` are release 1.0's until it is.
+**Status: the block at commit 693a4c1 is signed off in run `composer-b`.** Its flow ran
+from the clock tree stage on the synthesis and placement of run `composer-a` (commit
+a47b634, whose RTL differs from the current one by a comment), at `FLOW_CORES` = 14, and
+`signoff run --record` at commit 693a4c1 ended with `SIGNOFF PASS crimper_bpp: 29 passed`
+(`rebuilt` included), with every own check passing. No fresh clone has run `make
+signoff` on this RTL and flow, and no `--release` run was made, so it is not a release.
+Release 1.0 is commit 3c1d30a (run `release-f`), and that commit still builds.
+
+Since release 1.0 the message composer drops a message only for lack of room, a fabric
+reset or a flush (commit a47b634, bench runs `message_order` and `message_rate`, which
+fail on the composer before the change). The clock tree stage repairs hold to a measured
+7.04 ps margin, and the ECO stage repairs and checks hold after routing (run record
+`hold-margin`). The scan reorder after the clock tree leaves functional loads with their
+flop (commit fc38322): without it, run `composer-a` failed equivalence. Later commits
+change only documents, run records, views and `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures are from run `release-f` at commit 3c1d30a: its `--record` sign-off run and the
-own checks of its `make signoff`. Memory paths, power, and the clock figures, which
-include the memories' clock pins, rest on the kit's typical-only `fakeram7_256x32` views
-(memory timing derated by 10%), so those figures are estimates.
+Figures are from run `composer-b` at commit 693a4c1 (its `--record` sign-off run and `make
+own-checks` on its ECO database) and, for comparison, from release 1.0 (run `release-f`,
+commit 3c1d30a). Memory paths, power, and the clock figures, which include the memories'
+clock pins, rest on the kit's typical-only `fakeram7_256x32` views (memory timing
+derated by 10%), so those figures are estimates.
 
-| target | specification | `release-f` (release 1.0) |
-|---|---|---|
-| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +41.5 ps at SS, +159.6 at TT, +216.0 at FF; shift +69.9 at SS, +279.3 at TT, +395.3 at FF |
-| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +42.2 ps at SS, +27.9 at TT, +9.7 at FF, in both modes |
-| accumulator loop, reported on its own |  | setup +220.2 / +430.5 / +541.0 ps, hold +61.4 / +40.8 / +26.8 ps at SS / TT / FF |
-| lane products |  | setup +301.0 / +515.2 / +624.5 ps, hold +76.5 / +49.6 / +29.9 ps at SS / TT / FF |
-| lane fan-in |  | setup +198.2 / +419.8 / +540.7 ps, hold +53.6 / +34.8 / +16.9 ps at SS / TT / FF |
-| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 273.7 ps at SS, 188.0 ps at FF |
-| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 63.4 ps at SS, 53.5 ps at FF |
-| SLVT share | at most 25% of cells | 11.6% |
-| static IR drop per rail at SS | at most 3% | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories |
-| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) |
-| lanes | 3 or 4, nearest 53,000 cells | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) |
-| outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 |
-| utilization | start at 54% | 53.6% at floorplan; 57.9% routed (90,126 placed cells, 12,729.5 um2) |
-| hold buffers (scan order) |  | 8,687 at the clock tree stage; 8,856 hold buffer cells of 645.6 um2 in the ECO database |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass |
-| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows, and on 23 more draws of the same layout, 258 of the 304 windows in all (`drc-draws`); the ECO stage's search finds no V1 corner on the whole die; LVS passes |
-| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692 (9,948 flops); shift simulation passes |
-| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 |
+| target | specification | `composer-b` | `release-f` (release 1.0) |
+|---|---|---|---|
+| core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +20.3 ps at SS, +148.4 at TT, +210.9 at FF; shift +89.7 at SS, +293.0 at TT, +395.8 at FF | func +41.5 ps at SS, +159.6 at TT, +216.0 at FF; shift +69.9 at SS, +279.3 at TT, +395.3 at FF |
+| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +23.7 ps at SS, +12.5 at TT, +2.7 at FF, in both modes | +42.2 ps at SS, +27.9 at TT, +9.7 at FF, in both modes |
+| accumulator loop, reported on its own |  | setup +216.0 / +429.7 / +542.2 ps, hold +64.4 / +42.9 / +28.0 ps at SS / TT / FF | setup +220.2 / +430.5 / +541.0 ps, hold +61.4 / +40.8 / +26.8 ps |
+| lane products |  | setup +281.0 / +506.5 / +625.5 ps, hold +96.4 / +62.3 / +37.0 ps | setup +301.0 / +515.2 / +624.5 ps, hold +76.5 / +49.6 / +29.9 ps |
+| lane fan-in |  | setup +190.4 / +419.3 / +542.9 ps, hold +40.8 / +23.9 / +9.3 ps | setup +198.2 / +419.8 / +540.7 ps, hold +53.6 / +34.8 / +16.9 ps |
+| core clock insertion delay, every sink | at most 350 ps at SS and FF (aim 320 at SS) | 266.2 ps at SS, 176.9 ps at FF | 273.7 ps at SS, 188.0 ps at FF |
+| core clock skew, every sink (gates, registers, memories) | at most 80 ps at SS and FF (aim 70 at SS) | 59.4 ps at SS, 43.8 ps at FF | 63.4 ps at SS, 53.5 ps at FF |
+| SLVT share | at most 25% of cells | 14.2% | 11.6% |
+| static IR drop per rail at SS | at most 3% | 1.33% on VSS (8.4 mV), 1.24% on VDD, at 62.8 mW, of which 38.9 mW memories | 1.43% (9.0 mV) at 63.4 mW, of which 38.9 mW memories |
+| report latency at the signed-off lane count | 3,422 cycles at three lanes | 3,283 cycles (margin 139) | 3,283 cycles (margin 139) |
+| lanes | 3 or 4, nearest 53,000 cells | 3 (83,388 synthesized cells) | 3 (83,119 synthesized cells; 102,044 at four in `synth-l4`) |
+| outline | 1.2:1, die at most 29,125 um2 | die 186.948 x 155.790 um, 1.2000:1, 29,124.6 um2 | the same |
+| utilization | start at 54% | 53% at placement; 82,886 placed cells of 12,201.1 um2 routed | 53.6% at floorplan; 57.9% routed (90,126 placed cells, 12,729.5 um2) |
+| hold buffers (scan order) |  | 1,572 at the clock tree stage; 1,706 cells named as hold buffers, 124.6 um2, in the ECO database | 8,687 at the clock tree stage; 8,856 hold buffer cells of 645.6 um2 in the ECO database |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
+| DRC, LVS | no class of error beyond a stock block's | drc passes on its 61 sampled windows; no V1 corner on the whole die; LVS passes | drc passes on its 61 sampled windows, and on 23 more draws, 258 of the 304 windows in all (`drc-draws`); LVS passes |
+| scan | 16 chains, every flop but the reset synchronizers | 16 chains of 617 to 692 (9,948 flops); shift simulation passes | the same |
+| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 100%; 29 of 30 and 19 of 20 | 10 of 10; 100% and 100%; 29 of 30 and 19 of 20 |
 
-The figures equal those of run `release-d`, signed off before on the same databases,
-and those of run `release-g` (commit 85440fe), whose `--release` and `--record` runs
-gave the same figures.
+Setup at SS is 21 ps lower than release 1.0's, with the worst path now from `rpt_ready`
+to a clock gate's enable; every group reported on its own keeps over 190 ps. The memory
+figure of the power is the memories' Liberty figure plus the 1.5 mW that sign-off adds
+to each.
 
 ## What is closed and what is open
 
@@ -144,8 +149,13 @@ Open:
   margin of their own at the clock tree stage; in `composer-a` ten memory write-data
   pins missed after routing (worst -7.97 ps) and the ECO repaired them. There is no
   second ECO repair round: a miss in the check fails the stage.
-- Run `composer-b` is not finished, so the current RTL and flow are not signed off, and
-  no fresh clone has run `make signoff` on them.
+- No fresh clone has run `make signoff` on the current RTL and flow, alone and
+  unattended, and no `signoff run --release` was made on run `composer-b`. That run
+  started from composer-a's placement at the clock tree stage with `FLOW_CORES` = 14,
+  where `make signoff` uses 8, so whether a clean run rebuilds its database in bytes is
+  not known. Its detailed routing peaked at 29.95 GB and its ECO reroute at 31.9 GB.
+- The DRC deck ran on 61 of the 304 windows of `composer-b`'s layout; the draws of run
+  `drc-draws` were made on release 1.0's layout and were not repeated.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
 - Mutants: with the default seed one survivor lies outside what the specification
@@ -155,12 +165,11 @@ Open:
 ## Hand-off views
 
 The LEF, the six Liberty models and the two hand-off SDCs in `views/` are generated by
-`make views` (scripts in `flow/views/`) from run `release-d` and copied by `make
-views-commit`; `release-f` built the same nine files (`rebuilt`). The GDS, the netlist
-and the SPEF are built by `make views` and not committed; those of release 1.0 come from
-run `release-f` at commit 3c1d30a. The kit has one RC deck, so the SS, TT and FF SPEFs
-are the same file. The Crimper-BPP integration notes in `doc/` are what a chip team reads
-first.
+`make views` (scripts in `flow/views/`) from run `composer-b` and copied by `make
+views-commit`; the sign-off run compared them with the built ones (`rebuilt`). The GDS,
+the netlist and the SPEF are built by `make views` and not committed. The kit has one RC
+deck, so the SS, TT and FF SPEFs are the same file. The Crimper-BPP integration notes in
+`doc/` are what a chip team reads first.
 
 ## Using the repository
 
