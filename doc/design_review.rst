@@ -268,7 +268,7 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
      - With a 20 ps hold margin most scan links still take a hold buffer, which adds
        cells and area after the outline was frozen.
      - minor
-     - Revisited for release 1.1. The margin had not been measured. Run hold-margin
+     - Revisited after release 1.0. The margin had not been measured. Run hold-margin
        measured what the placement estimate loses by routing, and the margin is now the
        99th percentile of that loss at FF on functional paths (7.04 ps). What misses
        after routing is repaired by the ECO stage, which fails if any endpoint misses.
@@ -343,7 +343,7 @@ rows, die 29,125 um2 at exactly 1.2:1), the memory row positions and the pin cou
 Review of the hold strategy
 ---------------------------
 
-The hold strategy of release 1.1 (the measured margin, the post-route hold ECO and its
+The hold strategy after release 1.0 (the measured margin, the post-route hold ECO and its
 check, and the kept scan order) was reviewed against the requirements and the changed
 Clock tree, Hold repair and Scan sections and flow scripts, by a reviewer with no part
 in them. The reviewer ran OpenROAD sessions on the trial clock tree database at a 6 ps
