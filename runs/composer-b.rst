@@ -64,7 +64,10 @@ its last check ended 1,543 s after the start::
    SIGNOFF PASS crimper_bpp: 29 passed; not applicable: frozen, antenna, levels,
          faults, record
 
-The ``runs/signoff.csv`` that it wrote is committed with this record. Every own check
+The ``runs/signoff.csv`` that it wrote is committed with this record. A plain
+``signoff run -j 6`` at commit 8b06b4a, beside a CI run, then gave ``SIGNOFF PASS
+crimper_bpp: 30 passed; not applicable: frozen, antenna, levels, faults``, with
+``record`` 28 of 28. Every own check
 passed (clock report, Vt mix, critical slack, cycle bound, scan shift, X check,
 floorplan).
 

@@ -18,7 +18,8 @@ from that run's ECO database.
 from the clock tree stage on the synthesis and placement of run `composer-a` (commit
 a47b634, whose RTL differs from the current one by a comment), at `FLOW_CORES` = 14, and
 `signoff run --record` at commit 693a4c1 ended with `SIGNOFF PASS crimper_bpp: 29 passed`
-(`rebuilt` included), with every own check passing. No fresh clone has run `make
+(`rebuilt` included), with every own check passing, and a plain sign-off run at
+8b06b4a passed all 30 checks, `record` included. No fresh clone has run `make
 signoff` on this RTL and flow, and no `--release` run was made, so it is not a release.
 Release 1.0 is commit 3c1d30a (run `release-f`), and that commit still builds.
 
