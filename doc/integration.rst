@@ -9,8 +9,11 @@ to the equalizer as a 13-beat report. The MAC programs it, and receives its stat
 through a 32-bit packet stream on the fabric clock. The hub carries two instances, each
 serving eight of its 16 upstream subcarriers, and both are the same hardened block.
 
-The figures in these notes come from run composer-b, signed off with SIGNOFF PASS at
-commit 693a4c1, and so do the committed views and the generated tables. A figure that
+The block is not signed off: no ``make signoff`` from a clean checkout has yet passed
+on its current RTL and flow. The figures in these notes come from run composer-b, on
+whose database sign-off's checks passed (SIGNOFF PASS at commit 693a4c1), and so do the
+committed views and the generated tables. That database was not built from a clean
+checkout: its flow started at the clock tree stage on an earlier run's placement. A figure that
 names another run is from that run. The tables marked as generated are written by
 ``make views-commit`` from the committed views, and the scan table from the run's list of
 chains, so they change with every rebuild. The die is 186.948 x 155.790 um

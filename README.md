@@ -14,22 +14,14 @@ green, yellow and cyan, reduction red, solver dark green, packet unit and FIFOs 
 capture and memory read registers purple. The picture is written by `flow/image.tcl`
 from that run's ECO database.
 
-**Status: the block at commit 693a4c1 is signed off in run `composer-b`.** Its flow ran
-from the clock tree stage on the synthesis and placement of run `composer-a` (commit
-a47b634, whose RTL differs from the current one by a comment), at `FLOW_CORES` = 14, and
-`signoff run --record` at commit 693a4c1 ended with `SIGNOFF PASS crimper_bpp: 29 passed`
-(`rebuilt` included), with every own check passing, and a plain sign-off run at
-8b06b4a passed all 30 checks, `record` included. No fresh clone has run `make
-signoff` on this RTL and flow, and no `--release` run was made, so it is not a release.
-Release 1.0 is commit 3c1d30a (run `release-f`), and that commit still builds.
-
-Since release 1.0 the message composer drops a message only for lack of room, a fabric
-reset or a flush (commit a47b634, bench runs `message_order` and `message_rate`, which
-fail on the composer before the change). The clock tree stage repairs hold to a measured
-7.04 ps margin, and the ECO stage repairs and checks hold after routing (run record
-`hold-margin`). The scan reorder after the clock tree leaves functional loads with their
-flop (commit fc38322): without it, run `composer-a` failed equivalence. Later commits
-change only documents, run records, views and `runs/signoff.csv`.
+**Status: not signed off.** The current RTL and flow have not yet passed a `make
+signoff` from a clean checkout, which is what signs the block off. A fresh clone of
+commit 88bdcf0 is running it (run `clean-a`). Sign-off's checks passed on the database of
+run `composer-b` (`SIGNOFF PASS crimper_bpp: 29 passed` with `--record` at commit
+693a4c1, and all 30 in a plain run at 8b06b4a, with every own check passing), but that
+database was not built from a clean checkout: its flow started at the clock tree stage
+on the synthesis and placement of run `composer-a`, at `FLOW_CORES` = 14. Release 1.0 is
+commit 3c1d30a (run `release-f`), and that commit still builds.
 
 ## Targets and results
 
@@ -81,7 +73,8 @@ Closed:
   the four-state reset simulation and the scan shift simulation.
 - Constraints by mode, with a written reason for every exception.
 - The flow from RTL to GDS on the designed floorplan, with the die at 1.2:1 (`floor-l3`),
-  scan chains ordered by clock leaf after the tree (`cts-order`), SLVT clock cells and a
+  scan chains ordered by clock leaf after the tree (`cts-order`), with
+  functional loads kept on their flop's net, SLVT clock cells and a
   55 ps skew trim window, clock-gate enables buffered as trees, scan port buffers built
   the right way round, and an ECO stage that reroutes the clock nets whose vias stand too
   close to a clock gate's own V1 cut (`rebuild-l3b`, `rebuild-l3c`).
@@ -103,9 +96,9 @@ Closed:
 - The accumulator loop, lane products and lane fan-in are reported at SS, TT and FF.
 - The review of the floorplan, clock tree and scan changes, and of the message composer
   (Crimper-BPP design review).
-- Messages to the fabric are dropped only for lack of room, a fabric reset or a flush
-  (commit a47b634). Bench runs `message_order` and `message_rate` fail on the composer
-  before the change and pass on it (run record `composer-a`).
+- Messages to the fabric are dropped only for lack of room, a fabric reset or a flush,
+  as the specification states (section Messages to the fabric); bench runs
+  `message_order` and `message_rate` test it.
 
 Open:
 
@@ -150,11 +143,10 @@ Open:
   margin of their own at the clock tree stage; in `composer-a` ten memory write-data
   pins missed after routing (worst -7.97 ps) and the ECO repaired them. There is no
   second ECO repair round: a miss in the check fails the stage.
-- No fresh clone has run `make signoff` on the current RTL and flow, alone and
-  unattended, and no `signoff run --release` was made on run `composer-b`. That run
-  started from composer-a's placement at the clock tree stage with `FLOW_CORES` = 14,
-  where `make signoff` uses 8, so whether a clean run rebuilds its database in bytes is
-  not known. Its detailed routing peaked at 29.95 GB and its ECO reroute at 31.9 GB.
+- The block is not signed off until a `make signoff` from a clean checkout passes on
+  the current RTL and flow (Status), and no `signoff run --release` was made after
+  release 1.0. Run `composer-b`'s detailed routing peaked at 29.95 GB and its ECO reroute
+  at 31.9 GB, at 14 threads.
 - The DRC deck ran on 61 of the 304 windows of `composer-b`'s layout; the draws of run
   `drc-draws` were made on release 1.0's layout and were not repeated.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
