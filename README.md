@@ -179,6 +179,10 @@ checks and `signoff run --early`. Other targets: `make bench`, `make model-test`
 `make eco-fix` (the ECO stage on the final database, ending with `make eco-check`),
 `make views` (writes and checks every hand-off view in `build/views`), `make views-commit
 VIEWS_RUN=name` (copies the committable ones into `views/`), `make signoff`.
+`make eco` runs `flow/eco.tcl`, which renamed the nets that shared an instance's name on
+the routed database of run `route-l3` (commit 7463c30); the flow's hooks have given such
+nets names of their own since then, so neither `make signoff` nor CI runs it. No other
+ECO or metal patch lies outside the build.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13,
