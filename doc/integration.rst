@@ -9,11 +9,11 @@ to the equalizer as a 13-beat report. The MAC programs it, and receives its stat
 through a 32-bit packet stream on the fabric clock. The hub carries two instances, each
 serving eight of its 16 upstream subcarriers, and both are the same hardened block.
 
-The block is not signed off: no ``make signoff`` from a clean checkout has yet passed
-on its current RTL and flow. The figures in these notes come from run composer-b, on
-whose database sign-off's checks passed (SIGNOFF PASS at commit 693a4c1), and so do the
-committed views and the generated tables. That database was not built from a clean
-checkout: its flow started at the clock tree stage on an earlier run's placement. A figure that
+The block is signed off by run clean-a, a fresh clone's ``make signoff`` of commit
+88bdcf0 that ended with SIGNOFF PASS and every own check passing. The figures in these
+notes come from that run. Its databases from the canonical global-route one on, and its views, are
+equal in bytes to those of run composer-b, from which the committed views and the
+generated tables were copied. A figure that
 names another run is from that run. The tables marked as generated are written by
 ``make views-commit`` from the committed views, and the scan table from the run's list of
 chains, so they change with every rebuild. The die is 186.948 x 155.790 um
@@ -146,7 +146,7 @@ Clocks and resets
      - not capped
 
 The ``core_clk`` figures are the latest sink and the spread of every sink (registers,
-memories and clock gates), measured by the project's clock report on run composer-b. The
+memories and clock gates), measured by the project's clock report on run clean-a. The
 memories' clock pins rest on their typical-only view, so the figures are estimates. The
 channelizer and the equalizer are balanced to the same insertion delay as the block, so
 the top should deliver ``core_clk`` to the three blocks with equal mean arrival at their
@@ -260,13 +260,13 @@ Power
 -----
 
 Sign-off computes the power at SS with the activity of the workload run of the testbench
-on the final netlist. In run composer-b it is 62.8 mW, of which 38.9 mW is the nine
+on the final netlist. In run clean-a it is 62.8 mW, of which 38.9 mW is the nine
 memories. The memory figure includes 1.5 mW that sign-off adds to each memory's Liberty
 figure, the figure that the specification assumes for each memory (section Power grid).
 The memory share of the total is therefore an estimate.
 
 The block's static drop, from its M9 pins to its cells, is held to 3% of the supply on
-each rail at SS. It measured 1.33% (8.4 mV) on VSS and 1.24% on VDD in run composer-b. In the chip the drops of
+each rail at SS. It measured 1.33% (8.4 mV) on VSS and 1.24% on VDD in run clean-a. In the chip the drops of
 the levels add, so the top's grid must deliver the supply to the block's M9 pins with a
 drop no larger than the chip's limit less the block's share of 3%.
 
@@ -337,12 +337,12 @@ Estimates and what was not run
   controls, to leave no endpoint unconstrained, and to state the mean SS arrival that the
   database gives. Port slack with them was not compared with sign-off's.
 * Hold inside the block was timed with the block alone, driven by the constraints'
-  driving cell and loads. Its worst hold slack is +2.7 ps at FF in run composer-b. Flat
+  driving cell and loads. Its worst hold slack is +2.7 ps at FF in run clean-a. Flat
   timing of the chip, with the top's clock drivers and the block's netlist and SPEF read
   in place, was not run, so the chip team should time the block's internal hold there
   too and keep that margin in mind.
 * The kit's design rules were checked by the sign-off deck on 61 of the die's 304
-  windows of about 10 um in run composer-b, with no marker beyond a stock block's. On
+  windows of about 10 um in run clean-a, with no marker beyond a stock block's. On
   release 1.0's layout, 24 draws reached 258 windows (run records release-f and
   drc-draws). The other windows were not checked by the deck.
   A whole-die run of the flow's deck with its metal and via rules alone found markers

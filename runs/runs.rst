@@ -533,6 +533,17 @@ without macros. A run that decided something has a record beside this file.
      - 0
      - 12,201
      - `composer-b`_
+   * - clean-a
+     - 88bdcf0
+     - a fresh clone's unattended make signoff at 8 threads: databases from global routing
+       on and views equal in bytes to composer-b's; SIGNOFF PASS with every own check
+     - +20.3
+     -
+     - +2.7
+     - 0
+     - 0
+     - 12,201
+     - `clean-a`_
 
 The flow scripts of the four-lane runs were those committed in c32ec43, then still being
 written. The four-lane runs were trials for the sizing decision and the floorplan.
@@ -568,6 +579,7 @@ written. The four-lane runs were trials for the sizing decision and the floorpla
 .. _hold-a: hold-a.rst
 .. _composer-a: composer-a.rst
 .. _composer-b: composer-b.rst
+.. _clean-a: clean-a.rst
 
 RTL freeze
 ----------

@@ -9,29 +9,33 @@ clock, three processing lanes and nine `fakeram7_256x32` memories.
 
 ![Routed three-lane design](doc/images/crimper_bpp_composer_b.png)
 
-The routed database of run `composer-b`: the memory row along the south edge, lanes in
-green, yellow and cyan, reduction red, solver dark green, packet unit and FIFOs blue,
-capture and memory read registers purple. The picture is written by `flow/image.tcl`
+The routed database of run `composer-b`, which run `clean-a` rebuilt equal in bytes: the
+memory row along the south edge, lanes in green, yellow and cyan, reduction red, solver
+dark green, packet unit and FIFOs blue, capture and memory read registers purple. The picture is written by `flow/image.tcl`
 from that run's ECO database.
 
-**Status: not signed off.** The current RTL and flow have not yet passed a `make
-signoff` from a clean checkout, which is what signs the block off. A fresh clone of
-commit 88bdcf0 is running it (run `clean-a`). Sign-off's checks passed on the database of
-run `composer-b` (`SIGNOFF PASS crimper_bpp: 29 passed` with `--record` at commit
-693a4c1, and all 30 in a plain run at 8b06b4a, with every own check passing), but that
-database was not built from a clean checkout: its flow started at the clock tree stage
-on the synthesis and placement of run `composer-a`, at `FLOW_CORES` = 14. Release 1.0 is
-commit 3c1d30a (run `release-f`), and that commit still builds.
+**Status: signed off at commit 88bdcf0 (run `clean-a`).** A fresh clone of that commit
+ran `make signoff` unattended and alone on the machine, at `FLOW_CORES` = 8, and it ended
+with `PASS make signoff`: `SIGNOFF PASS crimper_bpp: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults` (`rebuilt` included) and every own check passing. The
+clone lay where no copy of the locked files was, so `lock` had nothing to compare;
+`signoff run --release` on the same database, from beside the locked files, then gave
+`SIGNOFF PASS crimper_bpp: 30 passed; not applicable: frozen, antenna, levels,
+faults`, `lock` included. The commits after 88bdcf0 change only this README, the
+integration notes and the run records. Release 1.0 is commit 3c1d30a (run `release-f`), and that commit
+still builds.
 
 ## Targets and results
 
-Figures are from run `composer-b` at commit 693a4c1 (its `--record` sign-off run and `make
-own-checks` on its ECO database) and, for comparison, from release 1.0 (run `release-f`,
+Figures are from run `clean-a` at commit 88bdcf0 (the sign-off run and `make own-checks` of
+its `make signoff`), whose databases from the canonical global-route one on and whose
+views are equal in bytes to those of run `composer-b`; the hold buffer cells were counted on composer-b's
+ECO database. For comparison, figures are given from release 1.0 (run `release-f`,
 commit 3c1d30a). Memory paths, power, and the clock figures, which include the memories'
 clock pins, rest on the kit's typical-only `fakeram7_256x32` views (memory timing
 derated by 10%), so those figures are estimates.
 
-| target | specification | `composer-b` | `release-f` (release 1.0) |
+| target | specification | `clean-a` | `release-f` (release 1.0) |
 |---|---|---|---|
 | core clock 1.0 GHz, fabric 500 MHz, SS, OCV 5%, uncertainty 30 / 60 ps | setup slack >= 0 in func and shift | func +20.3 ps at SS, +148.4 at TT, +210.9 at FF; shift +89.7 at SS, +293.0 at TT, +395.8 at FF | func +41.5 ps at SS, +159.6 at TT, +216.0 at FF; shift +69.9 at SS, +279.3 at TT, +395.3 at FF |
 | hold, 10 ps uncertainty | slack >= 0 at SS and FF | +23.7 ps at SS, +12.5 at TT, +2.7 at FF, in both modes | +42.2 ps at SS, +27.9 at TT, +9.7 at FF, in both modes |
@@ -61,6 +65,9 @@ to each.
 
 Closed:
 
+- Sign-off of the current RTL and flow (commit 88bdcf0): a fresh clone's unattended
+  `make signoff`, alone on the machine, with SIGNOFF PASS and every own check, then
+  `signoff run --release` with SIGNOFF PASS, `lock` included (`clean-a`).
 - Release 1.0 (commit 3c1d30a): a fresh clone's unattended `make signoff`, alone on the
   machine, with SIGNOFF PASS, `rebuilt` included, and every own check; then `signoff run
   --release` with SIGNOFF PASS (`release-f`).
@@ -102,8 +109,8 @@ Closed:
 
 Open:
 
-- Detailed routing peaks at 28.5 GB at 8 threads, and the ECO stage's reroute of the
-  whole die at 29.6 GB (`release-f`), so `make signoff` needs the machine to itself. The
+- Detailed routing peaks at 28.8 GB at 8 threads, and the ECO stage at 32.1 GB
+  (`clean-a`; 28.5 and 29.6 GB in `release-f`), so `make signoff` needs the machine to itself. The
   router's logs show the cause: it routes the die in four batches, and a batch's
   workers keep their memory until the batch ends, so the peak is a quarter of the die's
   workers at once. The thread count hardly changes it (27.2 GB at 4 threads, `drt-t4`;
@@ -143,11 +150,11 @@ Open:
   margin of their own at the clock tree stage; in `composer-a` ten memory write-data
   pins missed after routing (worst -7.97 ps) and the ECO repaired them. There is no
   second ECO repair round: a miss in the check fails the stage.
-- The block is not signed off until a `make signoff` from a clean checkout passes on
-  the current RTL and flow (Status), and no `signoff run --release` was made after
-  release 1.0. Run `composer-b`'s detailed routing peaked at 29.95 GB and its ECO reroute
-  at 31.9 GB, at 14 threads.
-- The DRC deck ran on 61 of the 304 windows of `composer-b`'s layout; the draws of run
+- Sign-off's `rtl` check (the final netlist against the RTL) proves 30,384 of its 30,386
+  compare points; two registers of the packet unit, `u_packet.parse_word_q[27]` and
+  `u_packet.grant_err_q[2]`, rest on 20,000 random cycles (`clean-a`). The check passes
+  and notes it; no own proof of those two points was made.
+- The DRC deck ran on 61 of the 304 windows of the current layout (`clean-a`); the draws of run
   `drc-draws` were made on release 1.0's layout and were not repeated.
 - The fabric scan chain holds every `fab_clk` flop (692) and is 12% longer than the
   core chains (617 to 618), so it sets the shift length.
@@ -159,7 +166,8 @@ Open:
 
 The LEF, the six Liberty models and the two hand-off SDCs in `views/` are generated by
 `make views` (scripts in `flow/views/`) from run `composer-b` and copied by `make
-views-commit`; the sign-off run compared them with the built ones (`rebuilt`). The GDS,
+views-commit`; run `clean-a` built them again, equal in bytes, and its sign-off run
+compared them with the built ones (`rebuilt`). The GDS,
 the netlist and the SPEF are built by `make views` and not committed. The kit has one RC
 deck, so the SS, TT and FF SPEFs are the same file. The Crimper-BPP integration notes in
 `doc/` are what a chip team reads first.
